@@ -103,12 +103,14 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 # ECO on the routed database: static nets, unbuffered ports, the last setup and hold misses and the
 # router's markers, written as a flow variant of its own and finished there
 ECO_RESULTS = $(WORK)/results/asap7/ganga_cce/eco
-ECO_KEY := $(FINAL_KEY)-$(call hash,flow/eco.tcl flow/route_again.tcl)
+# the scratch route of ECO and B1: hold, route, write the wires back
+SCRATCH_ROUTE = flow/route_again.tcl flow/hold_wires.tcl flow/route_scratch.tcl flow/scratch_wires.tcl
+ECO_KEY := $(FINAL_KEY)-$(call hash,flow/eco.tcl $(SCRATCH_ROUTE) constraints/func.sdc)
 eco: $(STAMPS)/eco-$(ECO_KEY)
-$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY) $(WORK)/flow.sdc
 	rm -f $(STAMPS)/eco-*
 	mkdir -p $(ECO_RESULTS)
-	ODB=$(RESULTS)/6_final.odb SDC=$(RESULTS)/4_cts.sdc SPEF=$(RESULTS)/6_final.spef \
+	ODB=$(RESULTS)/6_final.odb SDC=$(WORK)/flow.sdc SPEF=$(RESULTS)/6_final.spef \
 	  ROUTE_DRC=$(WORK)/reports/asap7/ganga_cce/base/5_route_drc.rpt DRC_REPORT=$(WORK)/eco_drc.rpt \
 	  OUTPUT=$(ECO_RESULTS)/6_1_fill.odb THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/eco.tcl | tee $(WORK)/eco.log

@@ -1003,8 +1003,13 @@ Making and checking B1
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The change script reads A0's final database and writes B1's as a flow variant of its own, ``b1``. It connects the spares
-of the gate tables, removes the wires of every net that it changes and routes those nets again on M2 to M7, with the
-global router in incremental mode and the detailed router. It runs no antenna diode insertion, no ``repair_design`` or
+of the gate tables, removes the wires of every net that it changes and routes those nets again on M2 to M7. The route
+runs in a scratch session read from the libraries' LEF and the changed design's DEF, with every other routed net held
+as fixed special wiring, so that the router touches no other net; nets whose M1 or M2 wires cross a cell of a changed
+net are routed again with the changed nets, since they can take a pin's every access. The routed nets' wires are then
+written back into the database read from A0. A route in the session of A0's database stopped with DRT-1231 on a pin of
+an untouched neighbour, and with the nets held there the router crashed when it wrote its access points; the scratch
+session reads no stored access points. It runs no antenna diode insertion, no ``repair_design`` or
 ``repair_timing``, no detailed placement and no filler insertion, since each of these adds, moves or resizes cells. An
 antenna violation on a changed net is removed only by a change of layer in its route. A0's fillers and tie cells stay in
 place. Run without writing, the script lists each input that it found, the spare that it would take for each gate and

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/route_again.tcl
+source [file dirname [info script]]/scratch_wires.tcl
 read_project_db $::env(ODB)
 set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 if {$routed} {
@@ -553,59 +554,25 @@ if {$dry_run} {
 }
 
 # Wires of every changed net go, and only those nets are routed again. A0's fillers stay: they carry no
-# metal, and A0's decaps keep their M1 within their own outline.
-# Signal nets of the cells within 1 um of a cell whose pins were reconnected are routed again with the
-# changed nets, since the router found no access point on such a neighbour's pin (DRT-1231) when only the
-# changed nets went. Boxes around every load of the changed nets took 7,092 nets, whose route did not end
-# within an hour.
-proc neighbour_nets {nets} {
-  global block rewired
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round(1.0 * $dbu)}]
-  set boxes {}
-  foreach name [dict keys $rewired] {
-    set box [[$block findInst $name] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set found {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            lappend found [$net getName]
-          }
-        }
-        break
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
+# metal, and A0's decaps keep their M1 within their own outline. Every other routed net is held as fixed
+# shapes while the detailed router runs, in a scratch session (flow/route_scratch.tcl): with those nets open
+# to the router, it stopped with DRT-1231 on the scan-enable pin of an untouched neighbour, and routing the
+# neighbours' nets again did not converge within an hour.
 proc route_changed {nets} {
-  global block
-  set neighbours [neighbour_nets $nets]
-  puts "b1: [llength $neighbours] signal nets of neighbouring cells routed again with the changed nets"
-  set nets [concat $nets $neighbours]
+  global block rewired
+  set nets [lsort -unique $nets]
   set destroyed 0
-  foreach name [lsort -unique $nets] {
+  foreach name $nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "b1: wires of $destroyed nets removed, [llength [lsort -unique $nets]] nets to route"
+  puts "b1: wires of $destroyed nets removed, [llength $nets] nets to route"
   global_route -end_incremental
-  route_again b1 $::env(DRC_REPORT)
-  set report [open $::env(DRC_REPORT)]
-  puts "b1: detailed route left [regexp -all {violation type} [read $report]] markers"
-  close $report
+  set markers [route_in_scratch b1 $nets [dict keys $rewired] [file dirname $::env(DRC_REPORT)]]
+  puts "b1: detailed route left $markers markers"
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(ROUTE_SPEF)
   read_spef -corner slow $::env(ROUTE_SPEF)

@@ -5,10 +5,14 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/route_again.tcl
+source [file dirname [info script]]/scratch_wires.tcl
 read_project_db $::env(ODB)
-read_sdc $::env(SDC)
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
+# The port budgets count from this layout's mean clock arrival, measured on its own extraction as
+# sign-off measures it, not from the estimate that the tree step wrote into its SDC.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
@@ -100,9 +104,120 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $enable_nets] scan-enable nets kept out of repair"
 
+# Leaves whose latest register comes more than 340 ps after the clock edge at SS are fed from one level
+# higher, as the tree step does with late leaves at placement. Run r07 read 354.8 ps at a bank macro and
+# 351.8 ps at flops on its extraction, against the specification's 350 ps, which the issue wants met with
+# 10 ps to spare. The leaf keeps its place and its registers; only its input moves to its feed's input net.
+set late_limit 340.0
+set late_leaves [dict create]
+set clock_pins [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival <= $late_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict set late_leaves [[$driver getInst] getName] 1
+  }
+}
+set raised 0
+set raised_leaves {}
+foreach name [dict keys $late_leaves] {
+  set leaf [$block findInst $name]
+  set feed [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$feed eq "NULL" || [[$feed getInst] findITerm A] eq "NULL"} {
+    puts "eco: late leaf $name is fed by no buffer, left"
+    continue
+  }
+  set source [[[$feed getInst] findITerm A] getNet]
+  if {[$source getName] in {clk hclk}} {
+    puts "eco: late leaf $name is fed from the clock port's net, left"
+    continue
+  }
+  lappend changed [[$leaf findITerm A] getNet] $source
+  lappend raised_leaves $name
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $source
+  incr raised
+  puts "eco: late leaf $name fed from [$source getName]"
+}
+puts "eco: $raised leaves with a register later than $late_limit ps fed one level higher"
+
+# Register clock pins over the clock slew limit: run r07 read up to 75.2 ps at TT against 60 at 34 pins,
+# on two leaves of a gated tree driven by BUFx12f over a spread group of registers and on a leaf of 41
+# registers; at SS those pins read up to 79 ps on the flow's extraction. Each leaf with a register clock
+# pin over 55 ps at SS takes BUFx16f, and a leaf that has it already is split in two, the half of its
+# registers farther along its longer side moving to a second BUFx16f beside them.
+set strong [$db findMaster BUFx16f_ASAP7_75t_L]
+set slow_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 55.0} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict set slow_leaves [[$driver getInst] getName] 1
+  }
+}
+set split 0
+foreach name [dict keys $slow_leaves] {
+  set leaf [$block findInst $name]
+  set net [[$leaf findITerm Y] getNet]
+  if {[[$leaf getMaster] getName] ne [$strong getName]} {
+    puts "eco: slow clock leaf $name, [[$leaf getMaster] getName] to [$strong getName]"
+    $leaf swapMaster $strong
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set moving [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 1}]] / [llength $moving]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 2}]] / [llength $moving]}]
+  set buffer [odb::dbInst_create $block $strong "eco_clock_split_$split"]
+  set split_net [odb::dbNet_create $block "eco_clock_split_${split}_net"]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $split_net
+  foreach sink $moving {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend changed $net
+  puts "eco: slow clock leaf $name of [llength $sinks] registers split, [llength $moving] of them on eco_clock_split_$split"
+  incr split
+}
+
 # slews that detailed routing left over the limit (run r06: 15 crossbar pins up to 364 ps at SS)
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5 -setup_margin 0
 foreach net $enable_nets {
   $net setDoNotTouch 0
@@ -128,6 +243,7 @@ foreach inst $locked {
 check_placement
 
 set reasons [dict create]
+set changed_cells $raised_leaves
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
@@ -135,6 +251,7 @@ foreach inst [$block getInsts] {
   }
   set reason [expr {![dict exists $before $name] ? "new" : ([lindex [dict get $before $name] 2] ne [[$inst getMaster] getName] ? "resized" : "moved")}]
   dict incr reasons $reason
+  lappend changed_cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -158,7 +275,9 @@ global_route -end_incremental
 global_connect
 
 set_thread_count $::env(THREADS)
-route_again eco $::env(DRC_REPORT)
+# Every net that the ECO did not change keeps its wires as fixed shapes during the route (flow/route_scratch.tcl).
+set names [lmap net [lsort -unique $changed] {$net getName}]
+puts "eco: detailed route left [route_in_scratch eco $names $changed_cells [file dirname $::env(DRC_REPORT)]] markers"
 set fillers {}
 foreach flavour {L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -1,12 +1,12 @@
 # Detailed route of an ECO or a metal-only change. The router can stop with DRT-1231 on a pin of a net that
 # the change did not touch, once its neighbours have changed. That net's wires go too, and the route starts
 # again. The error carries only its code, so the router's log is read for the pin.
-proc route_again {label drc_report} {
+proc route_again {label drc_report {options {}}} {
   set block [ord::get_db_block]
   set route_log [file rootname $drc_report].log
   for {set attempt 1} {1} {incr attempt} {
     utl::teeFileBegin $route_log
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$options} message]
     utl::teeFileEnd
     if {!$failed} {
       return $attempt

@@ -1,7 +1,7 @@
 # metal-only revision B1 as a flow variant of its own
 B1_RESULTS = $(WORK)/results/asap7/ganga_cce/b1
-B1_KEY := $(FINAL_KEY)-$(A0_VARIANT)-$(call hash,flow/b1.tcl flow/route_again.tcl flow/corners.tcl)
-B1_INPUTS = ODB=$(A0_RESULTS)/6_final.odb SDC=$(RESULTS)/4_cts.sdc SPEF=$(A0_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME)
+B1_KEY := $(FINAL_KEY)-$(A0_VARIANT)-$(call hash,flow/b1.tcl $(SCRATCH_ROUTE) flow/corners.tcl)
+B1_INPUTS = ODB=$(A0_RESULTS)/6_final.odb SDC=$(RESULTS)/4_cts.sdc SPEF=$(A0_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES)
 
 .PHONY: b1 b1-dry-run b1-dry-run-bad
 

@@ -12,11 +12,11 @@ LAYOUT_PYTHON = $(OPENROAD) -python -no_splash -exit
 LAYOUT_TCL = $(OPENROAD) -threads 4 -no_init -no_splash -exit
 
 .PHONY: layout-checks layout-checks-bad check-utilization check-slvt check-spares check-clock-tree \
-  check-utilization-bad check-slvt-bad check-spares-bad check-clock-tree-bad
+  check-utilization-bad check-slvt-bad check-spares-bad check-clock-tree-bad check-ir check-ir-bad
 
-layout-checks: check-utilization check-slvt check-spares check-clock-tree
+layout-checks: check-utilization check-slvt check-spares check-clock-tree check-ir
 
-layout-checks-bad: check-utilization-bad check-slvt-bad check-spares-bad check-clock-tree-bad
+layout-checks-bad: check-utilization-bad check-slvt-bad check-spares-bad check-clock-tree-bad check-ir-bad
 
 $(LAYOUT_LOGS):
 	mkdir -p $@
@@ -37,6 +37,14 @@ check-spares:
 # insertion delay, skew and port registers at SS
 check-clock-tree:
 	ODB=$(ODB) SPEF=$(SPEF) $(LAYOUT_TCL) scripts/check_clock_tree.tcl
+
+# Static IR drop of each rail with the specification's macro powers and the bump model, at most 2%. It stands
+# in for sign-off's ir check, whose figure adds the macro power of the configuration to the fakeram views' own
+# internal power (see signoff/pending and the README).
+check-ir: | $(LAYOUT_LOGS)
+	RESULTS=$(dir $(ODB)) ODB=$(ODB) REPORT=$(abspath $(LAYOUT_LOGS))/ir.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/ir.tcl > $(LAYOUT_LOGS)/ir.log 2>&1
+	python3 scripts/check_ir.py $(LAYOUT_LOGS)/ir.log
 
 # Each bad target passes only when its check fails on the bad input for the reason that the input holds.
 check-utilization-bad: | $(LAYOUT_LOGS)
@@ -68,3 +76,8 @@ check-clock-tree-bad: | $(LAYOUT_LOGS)
 	grep -q "no clock arrival, such as spare_flop_3/CLK" $(LAYOUT_LOGS)/clock_tree_bad.log
 	grep -q "worst +[0-9.]* ps from the mean at late_register" $(LAYOUT_LOGS)/clock_tree_bad.log
 	grep -q "^clock_tree FAIL" $(LAYOUT_LOGS)/clock_tree_bad.log
+
+check-ir-bad: | $(LAYOUT_LOGS)
+	! python3 scripts/check_ir.py tests/cases/ir_drop_bad.log > $(LAYOUT_LOGS)/ir_bad.log 2>&1
+	grep -q "^ir: VSS drop 2.31% is above 2%" $(LAYOUT_LOGS)/ir_bad.log
+	grep -q "^ir FAIL" $(LAYOUT_LOGS)/ir_bad.log
