@@ -6,7 +6,8 @@ it. This document gives what the chip needs to place, clock, power, test and tim
 resets, scan chains, supplies, and the hand-off views with the way each is made. Behaviour at the ports is specified in
 the *Ganga-CCE interface*, and the block's own plan in the *Ganga-CCE specification*.
 
-Figures that come from a flow run name it. Run r06 is recorded in *Closure pass with the fixes at their causes*.
+Figures that come from a flow run name it. Run r06 is recorded in *Closure pass with the fixes at their causes*, run r07
+in *Closure run with the floorplan on the bump pattern, and the ECO stage*.
 
 Pins
 ----
@@ -254,19 +255,21 @@ bumps, and the block takes all of it, so the chip's drop up to the bumps comes o
    * - Figure
      - Measured
    * - power at the testbench workload, SS
-     - run r06: 218.2 mW, of which 195.1 mW macros (estimate)
+     - run r07 base: 218.1 mW, of which 195.1 mW macros (estimate)
    * - static drop at sign-off, with the macros' Liberty power and the specification's macro powers
-     - run r06: under 2% on ``VDD``, 2.12% on ``VSS`` (estimate)
+     - run r07 base: 1.82% on ``VDD``, 2.06% on ``VSS`` (estimate)
    * - static drop with the specification's macro powers alone (``flow/ir.tcl``)
-     - run r06: 1.30% on ``VDD``, 1.58% on ``VSS`` (estimate)
+     - run r07 base: 1.27% on ``VDD``, 1.31% on ``VSS`` (estimate)
 
-The ground drop at sign-off misses its budget in run r06 at the upper bank row. The fix, bank rows centred between
-the bump rows, is in the flow and has not run yet.
+The ground drop at sign-off misses its budget in run r07 at the upper bank row, with the bank rows centred between
+the bump rows. Sign-off adds the configuration's macro power to the fakeram views' own internal power, so its figure
+counts more macro power than the specification's budget; ``flow/ir.tcl``, with the specification's macro powers alone,
+stands in for it (``make check-ir``).
 
 Hand-off views
 --------------
 
-``make views`` writes the views of A0 to ``build/views/base/``, and ``make views VARIANT=b1`` those of B1 to
+``make views`` writes the views of A0 (the flow variant ``eco``) to ``build/views/eco/``, and ``make views VARIANT=b1`` those of B1 to
 ``build/views/b1/``. Each is built from the flow variant's final database, and rebuilt when the database, its
 parasitics, the constraints or ``flow/views.tcl`` change. The logs are in ``logs/`` beside the views.
 

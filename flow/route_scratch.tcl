@@ -112,11 +112,21 @@ route_again $label $::env(DRC_REPORT) {-droute_end_iter 10}
 
 # The routed design as DEF; flow/scratch_wires.tcl reads back only the routed nets' entries. The wire
 # decoder's patches (RECT) cannot be read from Tcl, so the DEF carries the wires.
+# A net left with one pin, such as the input net of a clock leaf that the ECO fed from one level higher, has no
+# wires and is left out.
+set routed {}
 foreach name $changed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts "$label: $name has [llength [$net getITerms]] cell pins and [llength [$net getBTerms]] ports, nothing to route"
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
     error "$label: $name has no wires after the route"
   }
+  lappend routed $name
 }
+set changed $routed
 set stream [open $::env(CHANGED) w]
 puts $stream [join $changed "\n"]
 close $stream

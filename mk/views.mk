@@ -1,6 +1,6 @@
-# Hand-off views of a flow variant: VARIANT = base (A0) or b1 (B1). Each variant's results are in a
+# Hand-off views of a flow variant: VARIANT = eco (A0, the default), base or b1 (B1). Each variant's results are in a
 # folder of its own, and its views go to build/views/VARIANT.
-VARIANT ?= base
+VARIANT ?= eco
 VIEWS_DESIGN = ganga_cce
 VIEWS = $(CURDIR)/build/views/$(VARIANT)
 VIEWS_RESULTS = $(WORK)/results/asap7/$(VIEWS_DESIGN)/$(VARIANT)
@@ -13,6 +13,8 @@ VIEWS_MACROS = $(shell sed -n 's/^MACROS = //p' flow/config.mk)
 
 # the stage that finishes each variant's database
 views_stage_base = final
+views_stage_eco = eco
+views_stage_b1 = b1
 
 .PHONY: views views-files
 

@@ -86,3 +86,14 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,456
      - 8,770 with scan
      - r06-closure-pass
+   * - r07
+     - a856a2a (RTL), 1dfb5f3 (flow)
+     - GDS, whole sign-off of the base database; ECO stage
+     - -18.5
+     - -0.345
+     - -0.5 ps, 1 endpoint (FF)
+     - 0
+     - none
+     - 65,456
+     - 8,770 with scan
+     - r07-closure-eco

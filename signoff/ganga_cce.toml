@@ -2,10 +2,10 @@ include = ["signoff/ganga_cce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# the flow's work folder and variant; another with -D work=build/NAME or -D variant=eco
+# the flow's work folder and variant: A0 ships as the ECO stage's variant; another with -D work=build/NAME or -D variant=base
 [vars]
 work = "build/flow"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/ganga_cce/base/1_2_yosys.v"

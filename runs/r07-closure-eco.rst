@@ -1,0 +1,157 @@
+Closure run with the floorplan on the bump pattern, and the ECO stage
+====================================================================
+Run r07 took the frozen RTL (commit a856a2a) through the flow of commit 1dfb5f3 (the fixes found in run r06) from a
+build folder that held only run r06's synthesis, whose key was unchanged, to GDS at 10 threads. A whole sign-off run
+judged the base database. The ECO stage (``flow/eco.tcl``, flow variant ``eco``) then repaired what the base run left,
+on the routed database, and a second whole sign-off run judged the result, which ships as A0.
+
+Changes against run r06
+-----------------------
+.. list-table::
+   :header-rows: 1
+
+   * - r06 finding
+     - Fix in the flow (commit 1dfb5f3)
+     - Result in r07
+   * - two M4 markers where the upper way of a column abutted the lower way's top read-data pin
+     - a 4 um channel between the ways of a column
+     - no marker; sign-off ``routing`` passes its rules (the pending row had nothing left to fail)
+   * - VSS drop 2.12% at the upper bank row, midway between two ground bump rows
+     - each bank row centred between a ground and a supply bump row (rows at 30 and 110 um)
+     - 2.06% at sign-off (13.0 mV at ``g_bank[6].u_high``); ``flow/ir.tcl`` 1.27% VDD and 1.31% VSS
+   * - latest clock arrival 364.5 ps against 350
+     - leaves more than 22 ps after the mean fed from one level higher at the tree step
+     - 354.8 ps at a bank macro, 351.8 ps at flops (own check on the base database)
+   * - two port registers at +34.4 ps
+     - port registers found as the own check finds them
+     - worst port register -23.5 ps from the mean; the tree step itself still reports 18 port registers, so its search
+       differs from the check's (see Findings)
+   * - one spare tile without a group
+     - spare groups fill every tile that the grid misses
+     - 1,275 spare instances, 1,130 gates in every open tile; ``make check-spares`` passes
+   * - hold buffers counted at the top level only
+     - counted in every hierarchy
+     - 4,768 at the tree: 1,601 on scan-shift endpoints, 330 on macro inputs, 2,837 functional
+
+Flow
+----
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Wall time
+   * - floorplan
+     - fixed outline, starting utilization 51.71%; 24 static nets tied at 168 loads
+     - 2 min
+   * - global placement
+     - 1,275 spare instances (83 grid groups, 30 in clusters, 32 scan flops); chains 8 x 1,236 and 84
+     - 10 min
+   * - placement and repair
+     - placed utilization 52.16%; ``flow/ir.tcl`` at placement 1.27% VDD, 1.31% VSS
+     - 3 min
+   * - clock tree
+     - 237 leaves upsized to ``BUFx16f``, 2 late leaves fed one level higher, 4,768 hold buffers; setup +10.3 ps,
+       hold +8.6 ps at placement estimates
+     - 9 min
+   * - global route
+     - no overflow, 26.0% of the derated capacity used; setup repaired from -94.7 ps to +5.1 ps, hold from -11.1 ps
+       to +8.0 ps (169 buffers)
+     - 13 min 44 s
+   * - detailed route
+     - 555,379 um of wire; 24,593 markers after the first pass, none after the eighth
+     - 2 h 1 min
+   * - fill, final report, GDS
+     - SPEF of the typical extraction rules
+     - 4 min
+
+Sign-off of the base database
+-----------------------------
+``signoff run signoff/ganga_cce.toml -D variant=base -j 8``: 23 checks passed, 3 failed and 3 open, in 42 minutes
+beside other runs.
+
+.. code-block:: text
+
+   OPEN  electrical   slew/*/SS: 24 pins over; worst scan_out_buffer_6/Y 0.3638 ns, u_lookup/_26368_/A 0.3349 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.018503 ns, u_limiter/desc_d7_use_feedback to desc_d8_later_elapsed[17]; 62 of 21806
+                      hold/*/FF: -0.000464 ns, u_limiter/scan_candidate_select[0][8] to u_regs/cp_mac_low[28]/SI; 1 of 21728
+   FAIL  clocks       slew/*/TT: 75.21 ps (at most 60), u_regs/rate_write_data[17]/CLK; 34 of 9986 pins over
+   OPEN  ir           drop/VSS: 2.0624 % (at most 2), 13 mV at u_limiter/g_bank[6].u_bank/u_high; VDD passes
+   FAIL  routing      pending/rules/Metal_Spacing/M4: nothing fails under the pending row: remove the row
+   FAIL  record       hold_slack_ns differs from the recorded run r06
+   PASS  lock, placement, size, structure, design, equiv, grid, parasitics, crossings, corners, lvs, bench, power,
+         coverage, gatesim, constrained, exceptions, sdc, macros, drc, mutants, rtl, goals
+
+Own checks on the base database: utilization PASS (52.16% placed, 54.20% final with taps), SLVT PASS (9.89%), spares
+PASS, clock_tree FAIL (insertion 354.8 ps against 350; skew 60.4 ps; mean 324.2 ps; port registers within 23.5 ps).
+
+ECO
+---
+``flow/eco.tcl`` on the base database reads the flow's SDC on the base run's own extraction, so that the port budgets
+count from the layout's measured mean arrival: it then read setup -18.503 ps and hold -0.464 ps, sign-off's figures
+to the picosecond. In order, it
+
+- feeds from one level higher each leaf with a register clock pin after 340 ps at SS: 48 leaves;
+- gives each leaf with a register clock pin over 55 ps of slew at SS a ``BUFx16f``, or a second one where it has one:
+  seven leaves upsized (five macro clock buffers and the two gated leaves), the leaf of 40 registers split in two;
+- repairs slew (22 buffers on 17 nets), setup with 10 ps of margin and hold with 5 ps (-17.2 ps after the clock
+  changes, mended by 261 buffers), with the scan-enable nets kept out;
+- legalizes only the new, resized and moved cells, and routes the changed nets in a scratch session with every other
+  net held (``flow/route_scratch.tcl``): 603 changed nets and 806 nets whose M1 or M2 wires cross the 371 changed
+  cells.
+
+The first attempt stopped after 51 minutes of detailed routing, at its last step, on the input net of a clock leaf
+that the ECO had fed from higher up, which kept one pin and no wires; such nets are now left out.
+The second attempt was still running at this commit.
+
+Sign-off of A0 (the ECO database)
+---------------------------------
+Not run yet at this commit.
+
+Findings
+--------
+Routing. No marker at the way macros: the channel between the ways of a column removed both. Detailed routing took
+2 h 1 min at 10 threads, beside the B1 trials.
+
+Static IR drop. The bank rows centred between a ground and a supply bump row lowered sign-off's ground drop from 2.12%
+to 2.06%; VDD reads 1.82%. The worst pins are still on the upper bank row (``runs/ir_vss.png``). ``flow/ir.tcl``, with
+the specification's macro powers and the same grid and bumps, reads 1.27% and 1.31%. Sign-off adds the
+configuration's ``power.macro_mw`` to the fakeram views' own internal power (``signoff help layout``, section ir), so
+its figure counts more macro power than the specification's budget. With three grid and floorplan designs tried, the
+row in ``signoff/pending`` now starts with ``tool:``, and ``make check-ir`` runs ``flow/ir.tcl`` on A0 under ``make
+own-checks`` and ``make signoff`` against 2% per rail.
+
+Clock tree. The tree step's port-register search found 18 registers where the own check finds 1,530 on the same
+search. The step reads the constraints before the tree exists, when the port delays count from the ideal clock; that
+is the likely cause, not tested yet. The own check finds every port register within 23.5 ps of the mean, so no port register
+needed a move. The late-leaf step moved two leaves at placement estimates, but the routed tree still reached 354.8 ps
+at a bank macro and 351.8 ps at flops; the ECO stage moves late leaves on the extracted layout. The clock slew at TT
+rose to 75.2 ps at 34 pins, all behind three leaves: two leaves of a gated tree on ``BUFx12f`` over registers spread
+across the register block, and one leaf of 40 registers.
+
+Hold buffers at the tree, by endpoint class counted in every hierarchy: 1,601 scan shift, 330 macro inputs, 2,837
+functional, 4,768 in all. The macro class is a quarter of run r06's count by the earlier tracing (1,309), which counted
+a buffer by the endpoints of its fanout; the two counts are not the same measure.
+
+Slack. The base database missed setup by 18.5 ps at 62 endpoints of the limiter's descriptor stage and hold by 0.5 ps
+at one scan input at FF; ``scan_in[5]``, r06's hold miss, now has 3.5 ps. The index loop keeps 195.9 ps of setup slack
+at SS (``make timing-final``).
+
+B1 on run r06's database. The change script's route in a scratch session, with every other net held as special wiring
+and the nets crossing the reconnected cells opened, routed the 53 changed nets and 63 crossing nets with no marker in
+10 passes; the written-back database met every changed path (index loop 241.2 ps at SS, hold at least 17.9 ps at FF).
+Its comparison of wires before and after reported 12,756 other nets changed, 408 of them clock nets; read for two
+clock nets, their shapes cover the same metal as A0's but as other segments, so the wires were encoded anew. The step
+that does so has not been found, and the XOR of a B1 GDS is what will show whether any metal moved.
+
+The own checks on the base database
+-----------------------------------
+.. code-block:: text
+
+   utilization PASS   placed 52.16% (cells and macros), 52.56% with taps; final 53.80%, 54.20% with taps
+   slvt PASS          7,204 of 72,838 cells are SLVT, 9.89% (final); 10,035 of 65,433, 15.34% (synthesized)
+   spares PASS        1,162 spares without ties (1,130 gates, 32 flops), 113 ties; least 10 gates in an open tile
+   clock_tree FAIL    insertion 354.8 ps (at most 350), skew 60.4 ps, mean 324.2 ps; port registers within 23.5 ps
+   ir PASS            flow/ir.tcl: VDD 1.27%, VSS 1.31% (at most 2%)
+   SCAN SHIFT PASS    6_final.v: 8 chains of 1,236 and one of 84 traced and shifted
+   index loop         195.9 ps of setup slack at SS (make timing-final)
