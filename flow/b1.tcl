@@ -383,6 +383,10 @@ count_check flag $flag_count
 if {!$dry_run} {
   set_routing_layers -signal M2-M7
   set_global_routing_layer_adjustment M2-M7 0.25
+  # The extractor writes every net's wires anew in its own order (the same shapes, other segments), so A0's
+  # wires are read after one extraction, as B1's are, and the two readings compare like with like.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   set wires_before [wires]
   global_route -start_incremental
 }
@@ -578,7 +582,6 @@ proc route_changed {nets} {
   read_spef -corner slow $::env(ROUTE_SPEF)
   read_spef -corner fast $::env(ROUTE_SPEF)
 }
-define_process_corner -ext_model_index 0 X
 set changed_nets $touched
 route_changed $touched
 

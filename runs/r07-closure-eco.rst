@@ -141,8 +141,10 @@ B1 on run r06's database. The change script's route in a scratch session, with e
 and the nets crossing the reconnected cells opened, routed the 53 changed nets and 63 crossing nets with no marker in
 10 passes; the written-back database met every changed path (index loop 241.2 ps at SS, hold at least 17.9 ps at FF).
 Its comparison of wires before and after reported 12,756 other nets changed, 408 of them clock nets; read for two
-clock nets, their shapes cover the same metal as A0's but as other segments, so the wires were encoded anew. The step
-that does so has not been found, and the XOR of a B1 GDS is what will show whether any metal moved.
+clock nets, their shapes cover the same metal as A0's but as other segments. ``extract_parasitics`` alone on A0's
+database changed the encoding of 73,293 nets' wires (``hclk`` from 223 wire codes to 86), so the extractor writes the
+wires anew, and the script now reads A0's wires after one extraction as well. The XOR of a B1 GDS is what will show
+that no metal moved.
 
 The own checks on the base database
 -----------------------------------

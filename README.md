@@ -93,9 +93,9 @@ checks that no cell is added, removed, moved or resized, and routes the changed 
 in which every other net is held as fixed wiring (`flow/route_scratch.tcl`); the routed wires are written back into the
 database read from A0 (`flow/scratch_wires.tcl`). On run r06's database this routed the 53 changed nets and 63 nets
 crossing the reconnected cells with no marker left, and every changed path met its timing at SS and FF (index loop
-241.2 ps of setup slack). The script's own comparison then reported the wires of 12,756 other nets as changed: for the
-two clock nets read, their shapes cover the same metal as in A0 but are encoded as other segments; which step
-re-encodes them has not been found. `signoff/ganga_cce_b1.toml` freezes placement, base layers, clock tree, pins and
+241.2 ps of setup slack). The script's own comparison then reported the wires of 12,756 other nets as changed: the
+extractor writes every net's wires anew in its own order (the same metal as other segments; `extract_parasitics` on
+A0's database alone re-encoded 73,293 nets), and the script now reads A0's wires after one extraction too. `signoff/ganga_cce_b1.toml` freezes placement, base layers, clock tree, pins and
 outline from A0's final database and has not run. Release 1.0 is not made. The XOR check (`scripts/xor_gds.py`) fails
 A0's GDS with one M1 shape moved (`make xor-bad`, 493 differing shapes) and passes A0 against itself. `make views`
 built run r06's hand-off views; `doc/integration.rst` gives the integration notes.
