@@ -104,58 +104,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $enable_nets] scan-enable nets kept out of repair"
 
-# Leaves whose latest register comes more than 340 ps after the clock edge at SS are fed from one level
-# higher, as the tree step does with late leaves at placement. Run r07 read 354.8 ps at a bank macro and
-# 351.8 ps at flops on its extraction, against the specification's 350 ps, which the issue wants met with
-# 10 ps to spare. The leaf keeps its place and its registers; only its input moves to its feed's input net.
-set late_limit 340.0
-set late_leaves [dict create]
-set clock_pins [all_registers -clock_pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        lappend clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-}
-foreach pin $clock_pins {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival <= $late_limit} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    dict set late_leaves [[$driver getInst] getName] 1
-  }
-}
-set raised 0
+# Late leaves are not fed from higher up here. In run r07 that step moved 48 leaves onto trunk nets, whose added
+# load made the tree later everywhere: insertion 399.1 ps and skew 98.7 ps on the routed result, against 354.8 ps
+# and 60.4 ps before, with setup -49.2 ps and hold -35.0 ps at sign-off. The ECO times changed clock nets without
+# parasitics, so it could not see that before routing.
 set raised_leaves {}
-foreach name [dict keys $late_leaves] {
-  set leaf [$block findInst $name]
-  set feed [[[$leaf findITerm A] getNet] getFirstOutput]
-  if {$feed eq "NULL" || [[$feed getInst] findITerm A] eq "NULL"} {
-    puts "eco: late leaf $name is fed by no buffer, left"
-    continue
-  }
-  set source [[[$feed getInst] findITerm A] getNet]
-  if {[$source getName] in {clk hclk}} {
-    puts "eco: late leaf $name is fed from the clock port's net, left"
-    continue
-  }
-  lappend changed [[$leaf findITerm A] getNet] $source
-  lappend raised_leaves $name
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect $source
-  incr raised
-  puts "eco: late leaf $name fed from [$source getName]"
-}
-puts "eco: $raised leaves with a register later than $late_limit ps fed one level higher"
 
 # Register clock pins over the clock slew limit: run r07 read up to 75.2 ps at TT against 60 at 34 pins,
 # on two leaves of a gated tree driven by BUFx12f over a spread group of registers and on a leaf of 41

@@ -89,20 +89,32 @@ ECO
 ---
 ``flow/eco.tcl`` on the base database reads the flow's SDC on the base run's own extraction, so that the port budgets
 count from the layout's measured mean arrival: it then read setup -18.503 ps and hold -0.464 ps, sign-off's figures
-to the picosecond. In order, it
+to the picosecond. It ran three times.
 
-- feeds from one level higher each leaf with a register clock pin after 340 ps at SS: 48 leaves;
-- gives each leaf with a register clock pin over 55 ps of slew at SS a ``BUFx16f``, or a second one where it has one:
-  seven leaves upsized (five macro clock buffers and the two gated leaves), the leaf of 40 registers split in two;
-- repairs slew (22 buffers on 17 nets), setup with 10 ps of margin and hold with 5 ps (-17.2 ps after the clock
-  changes, mended by 261 buffers), with the scan-enable nets kept out;
-- legalizes only the new, resized and moved cells, and routes the changed nets in a scratch session with every other
-  net held (``flow/route_scratch.tcl``): 603 changed nets and 806 nets whose M1 or M2 wires cross the 371 changed
-  cells.
+.. list-table::
+   :header-rows: 1
 
-The first attempt stopped after 51 minutes of detailed routing, at its last step, on the input net of a clock leaf
-that the ECO had fed from higher up, which kept one pin and no wires; such nets are now left out.
-The second attempt was still running at this commit.
+   * - Attempt
+     - What it did
+     - Result
+   * - 1
+     - fed the 48 leaves with a register clock pin after 340 ps at SS from one level higher; gave the 8 leaves with a
+       register clock pin over 55 ps of slew at SS a ``BUFx16f`` (seven upsized: five macro clock buffers and two
+       gated leaves) or a second one (the leaf of 40 registers split in two); repaired slew, setup (10 ps margin) and
+       hold (5 ps), and routed 603 changed nets and 806 crossing nets in a scratch session
+     - stopped after 51 minutes of detailed routing, at its last step, on the input net of a leaf that had been fed
+       from higher up, which kept one pin and no wires; such nets are now left out
+   * - 2
+     - the same, with one-pin nets left out: setup -34.4 ps at 90 endpoints after the clock changes, repaired to
+       +11.0 ps; hold -19.0 ps, mended by 267 buffers; 1,408 nets routed with 4,959 markers after the first pass and
+       none after the eighth (39 minutes at 12 threads), 66 minutes in all
+     - worse than the base database. Own check: insertion 399.1 ps, skew 98.7 ps, 81 port registers more than 30 ps
+       from the mean. Sign-off (stopped after its timing checks): setup -49.2 ps at 106 endpoints, hold -35.0 ps at
+       332 endpoints at FF, 6 slew pins. The raised leaves loaded the trunk nets and made the whole tree later, and the
+       ECO timed the changed clock nets without parasitics, so it did not see that before routing
+   * - 3
+     - the same without moving late leaves
+     - ECO3_RESULT
 
 Sign-off of A0 (the ECO database)
 ---------------------------------
