@@ -269,7 +269,7 @@ stands in for it (``make check-ir``).
 Hand-off views
 --------------
 
-``make views`` writes the views of A0 (the flow variant ``eco``) to ``build/views/eco/``, and ``make views VARIANT=b1`` those of B1 to
+``make views`` writes the views of A0 (the flow variant ``base``; ``VARIANT=eco`` for the ECO stage's) to ``build/views/base/``, and ``make views VARIANT=b1`` those of B1 to
 ``build/views/b1/``. Each is built from the flow variant's final database, and rebuilt when the database, its
 parasitics, the constraints or ``flow/views.tcl`` change. The logs are in ``logs/`` beside the views.
 

@@ -14,6 +14,16 @@ proc route_in_scratch {label changed cells work} {
   set technology [file rootname [file tail [glob $::env(FLOW_HOME)/platforms/asap7/lef/*_tech_*.lef]]]
   set libraries [concat $technology [lsearch -all -inline -not -exact $libraries $technology]]
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  # Every net of two pins or more that has no wires is routed too: the incremental global route removes the wires
+  # of nets whose pins a repair swapped, which run r07's ECO left unrouted (19 nets) when only the nets of new,
+  # resized and moved cells were routed.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getName] ni $changed} {
+      lappend changed [$net getName]
+      puts "$label: [$net getName] has no wires and is routed too"
+    }
+  }
   # Held nets that a marker names are routed again in the next session, at most three sessions.
   for {set session 1} {1} {incr session} {
     foreach name $changed {

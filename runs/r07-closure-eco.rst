@@ -3,7 +3,8 @@ Closure run with the floorplan on the bump pattern, and the ECO stage
 Run r07 took the frozen RTL (commit a856a2a) through the flow of commit 1dfb5f3 (the fixes found in run r06) from a
 build folder that held only run r06's synthesis, whose key was unchanged, to GDS at 10 threads. A whole sign-off run
 judged the base database. The ECO stage (``flow/eco.tcl``, flow variant ``eco``) then repaired what the base run left,
-on the routed database, and a second whole sign-off run judged the result, which ships as A0.
+on the routed database, in three attempts, and a second whole sign-off run judged the third. Neither database is
+signed off; A0 stays the base database until an ECO database is.
 
 Changes against run r06
 -----------------------
@@ -113,8 +114,12 @@ to the picosecond. It ran three times.
        332 endpoints at FF, 6 slew pins. The raised leaves loaded the trunk nets and made the whole tree later, and the
        ECO timed the changed clock nets without parasitics, so it did not see that before routing
    * - 3
-     - the same without moving late leaves
-     - ECO3_RESULT
+     - the same without moving late leaves: slew 22 buffers on 17 nets; the 8 slow clock leaves as in attempt 1;
+       setup -18.5 ps at 87 endpoints repaired to +10.2 ps (24 resized cells, one buffer, one clone, 11 pin swaps);
+       hold -3.2 ps mended by 15 buffers; 161 changed nets and 183 crossing nets routed, 1,431 markers after the first
+       pass and none at the end (29 minutes of detailed routing at 12 threads), 44 minutes in all
+     - better on clock slew, hold and signal slew, but not signed off: its repair timed new and changed nets without
+       parasitics (setup still -19.0 ps at sign-off), and 19 nets lost their wires (see below)
 
 Sign-off of A0 (the ECO database)
 ---------------------------------

@@ -2,10 +2,10 @@ include = ["signoff/ganga_cce.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
-# the flow's work folder and variant: A0 ships as the ECO stage's variant; another with -D work=build/NAME or -D variant=base
+# the flow's work folder and variant of A0 (base until the ECO stage's variant is signed off); another with -D work=build/NAME or -D variant=eco
 [vars]
 work = "build/flow"
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "$work/results/asap7/ganga_cce/base/1_2_yosys.v"

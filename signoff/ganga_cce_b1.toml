@@ -8,7 +8,7 @@ patience = 4
 source = "build/b1/src"
 work = "build/flow"
 variant = "b1"
-a0 = "eco"
+a0 = "base"
 
 # synth is the synthesis of the patched RTL, which equivalence compares with the B1 netlist
 [files]

@@ -13,9 +13,9 @@ eligible. It is one flat ASAP7 block, `ganga_cce`, at 1.2 GHz with 23 fakeram ma
 Figures come from run r07 (`runs/r07-closure-eco.rst`): RTL at commit a856a2a, flow at commit 1dfb5f3 for the base
 database, judged by a whole sign-off run of the configuration at commit b05b6e1 with the feed points of the committed
 `signoff/power_sources.toml` (unchanged since run r06). Timing is sign-off's, on the extracted layout with propagated
-clocks, the worst over both modes. The project's own checks ran on the same database. `runs/signoff.csv` still holds
-run r06's recorded figures. The ECO stage on this database (flow variant `eco`, which ships as A0) is described in
-the run record; its own sign-off run is named there once it has run.
+clocks, the worst over both modes. The project's own checks ran on the same database. `runs/signoff.csv` holds the
+figures recorded by the sign-off run of the ECO stage's database (attempt 3 in the run record), which is not A0: it
+left 19 nets unrouted. A0 is the base database (`A0_VARIANT=base`) until an ECO database is signed off.
 
 | Target | Limit | Measured (r07 base) | From |
 |---|---|---|---|
@@ -50,8 +50,12 @@ the run record; its own sign-off run is named there once it has run.
 
 A0 is not signed off. The base database of run r07 ended SIGNOFF FAIL: 23 checks passed; clocks failed on the clock
 slew at TT; slack, electrical and ir were open; routing and record failed only on a pending row that r07 closed and
-on figures recorded from run r06. The ECO stage (`make eco`, flow variant `eco`) repairs the base database's
-misses; its database had not finished its own sign-off run at this commit, so A0 has no signed-off database yet.
+on figures recorded from run r06. The ECO stage (`make eco`, flow variant `eco`) ran three times on it (see the run
+record): moving late clock leaves higher made the tree later everywhere and was taken out; the third attempt fixed
+the clock slew leaves and the hold miss and cut the slew misses from 24 pins to 6, but its repair timed new and
+changed nets without parasitics, so sign-off still read setup -19.0 ps at 61 endpoints, and the incremental global
+route had removed the wires of 19 nets whose pins a repair swapped, which the stage did not route. The stage now
+routes every net left without wires; it has not run again.
 
 RTL freeze: the RTL is frozen at commit a856a2a. From then on, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit. B1's RTL change lives as a patch in `eco/b1` and never touches `rtl/`.
@@ -73,9 +77,12 @@ Open in A0:
   `flow/ir.tcl` with the specification's macro powers reads 1.27% and 1.31%. Sign-off adds the configuration's macro
   power to the fakeram views' own internal power, so it counts more than the specification's budget. The item is a
   `tool:` row in `signoff/pending`, and `make check-ir` (in `make own-checks` and `make signoff`) stands in for it.
-- Clock tree: latest arrival 354.8 ps against 350 on the base database; clock slew 75.2 ps at TT on 34 pins; setup
-  -18.5 ps at 62 endpoints; hold -0.5 ps at one; 24 signal pins over the slew limit. The ECO stage repairs each
-  (see the run record).
+- Clock tree: latest arrival 354.8 ps against 350 on the base database (own check). An ECO that fed the 48 late
+  leaves from one level higher made the routed tree later everywhere (399.1 ps, skew 98.7 ps), so the ECO no longer
+  moves leaves, and the item is open.
+- Base database misses left for the ECO stage: clock slew 75.2 ps at TT on 34 pins behind three leaves; setup
+  -18.5 ps at 62 endpoints; hold -0.5 ps at one; 24 signal pins over the slew limit. The ECO stage needs a timing
+  pass on its routed and extracted result before it can close setup and slew (see the run record).
 - Hold buffers: 4,768 at the tree (1,601 on scan-shift endpoints, 330 on macro inputs, 2,837 functional).
 - Mutant survivors of the sign-off runs, listed as weaknesses of the testbench: the clock inverted at the gate of
   a counter (`u_regs.g_counter[6]`), which shows only when a read takes its response in the cycle of a count; a
@@ -135,18 +142,18 @@ Only a run that ends in SIGNOFF PASS is signed off.
 | `make synth`, `make place`, `make place-repair` | synthesized netlist, placed database, setup repair of the placed database |
 | `make cts`, `make route`, `make final` | clock tree, routed database, final database with netlist, SPEF and GDS |
 | `make eco` | the ECO stage on the routed database, finished to GDS as the flow variant `eco` |
-| `make a0` | A0's final database, of the variant `A0_VARIANT` (`eco`, the default, or `base`) |
+| `make a0` | A0's final database, of the variant `A0_VARIANT` (`base`, the default, or `eco`) |
 | `make signoff` | both revisions to GDS, the own checks, both whole sign-off runs and the XOR; `make -k signoff` runs every part whatever fails |
 | `make signoff-a0`, `make signoff-b1`, `make own-checks` | the parts of `make signoff` |
 | `make layout-checks`, `make scan-shift`, `make reset-sim` | the own checks of utilization, SLVT share, spare cells, clock tree, static drop (`make check-ir`), scan shift and reset; each has a `-bad` target that passes only when the check rejects its bad input |
 | `make b1-src`, `make b1-bench`, `make b1-bench-a0`, `make b1-synth` | B1's patched sources in `build/b1/src`, its testbench on them, the same testbench on A0's RTL (which must fail the new cases), and the patched RTL's synthesis |
 | `make b1`, `make b1-dry-run`, `make b1-dry-run-bad` | B1 from A0's final database by `flow/b1.tcl`, finished to GDS as the flow variant `b1`; the script's choices without routing; its frozen check on a bad edit |
 | `make xor`, `make xor-bad` | B1's GDS against A0's, layer by layer; the check on A0 with one M1 shape moved |
-| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of a variant (`VARIANT=eco`, the default, `base` or `b1`) in `build/views` |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of a variant (`VARIANT=base`, the default, `eco` or `b1`) in `build/views` |
 | `make power-sources` | the bump model's feed points for sign-off, from the final database |
 | `make timing`, `make ir`, `make picture` | timing, static IR estimate and picture of the placed database |
 | `make timing-final` | setup at SS on the final database with its SPEF, with the index loop |
 | `make layout-picture`, `make ir-picture` | `runs/layout.png` from A0's final layout, and `runs/ir_vss.png` from the last sign-off run's ground drop |
 
 Every stage is keyed on the content of its inputs and rebuilt when they change. Builds go to `build/`. A sign-off run
-reads A0 from the flow variant `eco`; another with `-D variant=base`.
+reads A0 from the flow variant `base`; the ECO stage's with `-D variant=eco`.
