@@ -121,9 +121,32 @@ to the picosecond. It ran three times.
      - better on clock slew, hold and signal slew, but not signed off: its repair timed new and changed nets without
        parasitics (setup still -19.0 ps at sign-off), and 19 nets lost their wires (see below)
 
-Sign-off of A0 (the ECO database)
----------------------------------
-Not run yet at this commit.
+Sign-off of the ECO database (attempt 3)
+----------------------------------------
+``signoff run signoff/ganga_cce.toml -D variant=eco -j 13 --record``: 20 checks passed, 7 failed and 1 open, in 33
+minutes beside the test command; its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  routing      opens: 19 nets; rules: 53 markers (corner spacing M2/M4/M5, end-of-line keep-out M2/M4/M5,
+                      end-of-line spacing M4/M5, metal spacing M5) between rerouted and held nets
+   FAIL  lvs          opens: the same 19 nets
+   FAIL  parasitics   the same 19 nets have no or partial parasitics
+   FAIL  drc          rule M4.S.2: 6 markers
+   FAIL  slack        setup/func/SS: -0.018968 ns, u_reset_sync/u_sync/u_stage2 to u_lookup/way_valid[743]; 61 endpoints;
+                      hold passes in every mode and corner
+   FAIL  clocks       slew/*/TT: 64.35 ps at 6 pins (75.21 ps at 34 before)
+   FAIL  electrical   slew/*/SS: 6 pins, worst u_lookup/_25984_/A 0.3294 ns (24 pins, 0.3638 ns before)
+   OPEN  ir           drop/VSS (tool: row)
+   PASS  lock, placement, size, structure, design, equiv, grid, crossings, coverage, macros, bench, corners, gatesim,
+         power, mutants, exceptions, constrained, sdc, rtl, goals
+
+The 19 open nets are nets whose pins ``repair_timing`` swapped: the incremental global route removed their wires, and
+the stage routed only the nets of new, resized and moved cells. The rule markers show that the router, which reported
+none, does not hold its new wires to every rule against the held special wiring (end-of-line and corner spacing among
+them), so a route with held nets needs sign-off's routing and drc checks, or a check of its own, before it is trusted.
+The own checks on this database: utilization PASS (54.21% final with taps), spares PASS, clock_tree FAIL (insertion
+356.9 ps, skew 61.8 ps, port registers within 23.5 ps).
 
 Findings
 --------

@@ -54,8 +54,9 @@ on figures recorded from run r06. The ECO stage (`make eco`, flow variant `eco`)
 record): moving late clock leaves higher made the tree later everywhere and was taken out; the third attempt fixed
 the clock slew leaves and the hold miss and cut the slew misses from 24 pins to 6, but its repair timed new and
 changed nets without parasitics, so sign-off still read setup -19.0 ps at 61 endpoints, and the incremental global
-route had removed the wires of 19 nets whose pins a repair swapped, which the stage did not route. The stage now
-routes every net left without wires; it has not run again.
+route had removed the wires of 19 nets whose pins a repair swapped, which the stage did not route. Its sign-off run
+also found 53 routing-rule markers (end-of-line and corner spacing) between rerouted nets and the nets held as fixed
+wiring, which the router had not reported. The stage now routes every net left without wires; it has not run again.
 
 RTL freeze: the RTL is frozen at commit a856a2a. From then on, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit. B1's RTL change lives as a patch in `eco/b1` and never touches `rtl/`.
