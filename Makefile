@@ -143,10 +143,10 @@ own-checks: a0
 	  SCAN_NETLIST=$(A0_RESULTS)/6_final.v
 
 signoff-a0: a0
-	signoff run signoff/ganga_cce.toml -D variant=$(A0_VARIANT) -j $(NUM_CORES) --out build/signoff
+	signoff run signoff/ganga_cce.toml -D variant=$(A0_VARIANT) -j $(NUM_CORES) --record --out build/signoff
 
 signoff-b1: b1 b1-synth
-	signoff run signoff/ganga_cce_b1.toml -D a0=$(A0_VARIANT) -j $(NUM_CORES) --out build/signoff-b1
+	signoff run signoff/ganga_cce_b1.toml -D a0=$(A0_VARIANT) -j $(NUM_CORES) --record --out build/signoff-b1
 
 # the project's own checks of what sign-off does not measure
 include $(wildcard mk/*.mk)

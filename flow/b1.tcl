@@ -387,10 +387,9 @@ count_check flag $flag_count
 if {!$dry_run} {
   set_routing_layers -signal M2-M7
   set_global_routing_layer_adjustment M2-M7 0.25
-  # The extractor writes every net's wires anew in its own order (the same shapes, other segments), so A0's
-  # wires are read after one extraction, as B1's are, and the two readings compare like with like.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  # The extractor writes every net's wires anew in its own order and drops the router's patches, so this
+  # session never extracts: each route is extracted on a written copy (extract_written in
+  # flow/scratch_wires.tcl), and A0's wires read here compare like with like with B1's at the end.
   set wires_before [wires]
   global_route -start_incremental
 }
@@ -565,7 +564,9 @@ if {$dry_run} {
 # metal, and A0's decaps keep their M1 within their own outline. Every other routed net is held as fixed
 # shapes while the detailed router runs, in a scratch session (flow/route_scratch.tcl): with those nets open
 # to the router, it stopped with DRT-1231 on the scan-enable pin of an untouched neighbour, and routing the
-# neighbours' nets again did not converge within an hour.
+# neighbours' nets again did not converge within an hour. Clock nets are held in every session, also where their
+# M1 or M2 wires cross a reconnected spare: the clock tree stays as A0 built it, wires included (a trial on
+# run r07's sixth ECO database routed four clock nets again as such crossing nets).
 proc route_changed {nets} {
   global block rewired
   set nets [lsort -unique $nets]
@@ -579,12 +580,10 @@ proc route_changed {nets} {
   }
   puts "b1: wires of $destroyed nets removed, [llength $nets] nets to route"
   global_route -end_incremental
-  set markers [route_in_scratch b1 $nets [dict keys $rewired] [file dirname $::env(DRC_REPORT)]]
+  set markers [route_in_scratch b1 $nets [dict keys $rewired] [file dirname $::env(DRC_REPORT)] 1]
   puts "b1: detailed route left $markers markers"
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(ROUTE_SPEF)
-  read_spef -corner slow $::env(ROUTE_SPEF)
-  read_spef -corner fast $::env(ROUTE_SPEF)
+  file delete $::env(ROUTE_SPEF)
+  extract_written b1 $::env(ROUTE_SPEF)
 }
 set changed_nets $touched
 route_changed $touched
@@ -630,6 +629,9 @@ dict for {name shape} [wires] {
 }
 puts "b1: the router changed the wires of [llength $others] nets that B1 did not change, [llength $clocks] of them\
   clock nets: [lrange $clocks 0 9]"
+if {[llength $clocks]} {
+  error "b1: the wires of [llength $clocks] clock nets changed, and the clock tree must stay as A0 built it"
+}
 
 set misses [timing_table "changed paths, B1 routing extracted"]
 close [open $::env(REPORT) w]

@@ -12,7 +12,6 @@
 # Swaps happen outside the incremental global route: it takes a swapped cell's nets for changed and removes
 # their wires when it ends (a first try left 899 nets without wires that way).
 
-set ::flow_dir [file dirname [file normalize [info script]]]
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/route_again.tcl
 source [file dirname [info script]]/scratch_wires.tcl
@@ -417,15 +416,8 @@ for {set round 1} {$round <= 2} {incr round} {
   # The routed result is extracted as the final report extracts it, and timed again: on run r07 the repair timed
   # new and changed nets without parasitics, and sign-off then read -19.0 ps where the repair had read +10.2 ps.
   # What the routing changed is mended by flavour alone, which keeps the extraction valid.
-  write_db $work/eco_round_$round.odb
-  if {[catch {exec env ODB=$work/eco_round_$round.odb RULES=$::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-      SPEF=$work/eco_round_$round.spef openroad -no_init -no_splash -exit $::flow_dir/extract_copy.tcl \
-      > $work/eco_round_${round}_extract.log 2>@1} message]} {
-    error "eco: extraction of round $round failed ($message), see $work/eco_round_${round}_extract.log"
-  }
-  file delete $work/eco_round_$round.odb
-  read_spef -corner slow $work/eco_round_$round.spef
-  read_spef -corner fast $work/eco_round_$round.spef
+  file delete $work/eco_round_$round.spef
+  extract_written eco $work/eco_round_$round.spef
   report_state "round $round routed and extracted"
   setup_by_vt 5 10 6
   hold_by_vt 3 30 4

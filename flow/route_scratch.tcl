@@ -30,6 +30,14 @@ foreach name $changed {
   }
 }
 
+# A caller's own steps for this session, from the file SCRATCH_HOOK: it may turn off the crossing nets below
+# (::scratch_crossing) and define scratch_before_route, called with the nets to route and the held nets just
+# before the route.
+set ::scratch_crossing 1
+if {[info exists ::env(SCRATCH_HOOK)] && $::env(SCRATCH_HOOK) ne ""} {
+  source $::env(SCRATCH_HOOK)
+}
+
 # A wire that runs on M2, or comes down to M1, over a changed cell can take every access to its pins:
 # on run r06's database B1's route left a short on M2 between such a held net and a changed net at a spare
 # cell. Those nets are routed again with the changed ones.
@@ -52,11 +60,14 @@ foreach name $cell_names {
   }
   incr cells
 }
+# With HOLD_CLOCKS set (B1, whose clock tree stays as A0 built it), clock nets are never routed again.
+set hold_clocks [expr {[info exists ::env(HOLD_CLOCKS)] && $::env(HOLD_CLOCKS)}]
 set path [odb::dbWirePath]
 set item [odb::dbWirePathShape]
 set crossing {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $changed} {
+  if {!$::scratch_crossing || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $changed
+      || $hold_clocks && [$net getSigType] eq "CLOCK"} {
     continue
   }
   set paths [odb::dbWirePathItr]
@@ -106,7 +117,10 @@ set changed [concat $changed $crossing]
 # after its 10th pass, and flow/scratch_wires.tcl opens the held nets that the markers name in a new
 # session. The router writes no wires back for a special net, and a net held once stays special to it
 # within one session.
-set held [hold_wires $changed]
+set held [hold_wires $changed $::env(DEF)]
+if {[llength [info procs scratch_before_route]]} {
+  scratch_before_route $changed $held
+}
 global_route
 route_again $label $::env(DRC_REPORT) {-droute_end_iter 10}
 

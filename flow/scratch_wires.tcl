@@ -2,8 +2,27 @@
 # database that the change started from, which keeps everything that a DEF does not carry.
 set ::scratch_script [file join [file dirname [file normalize [info script]]] route_scratch.tcl]
 set ::check_script [file join [file dirname [file normalize [info script]]] check_route.tcl]
+set ::extract_script [file join [file dirname [file normalize [info script]]] extract_copy.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_wires.tcl]
 
-proc route_in_scratch {label changed cells work} {
+# Extraction of the database as it stands, on a written copy in a session of its own (flow/extract_copy.tcl),
+# and the result read for both timing corners. The copy is written beside the SPEF and removed afterwards.
+proc extract_written {label spef} {
+  set copy [file rootname $spef]_copy.odb
+  set log [file rootname $spef]_extract.log
+  write_db $copy
+  if {[catch {exec env ODB=$copy RULES=$::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SPEF=$spef \
+      openroad -no_init -no_splash -exit $::extract_script > $log 2>@1} message] || ![file exists $spef]} {
+    error "$label: extraction of a written copy failed ($message), see $log"
+  }
+  file delete $copy
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# hold_clocks: clock nets are never routed again, neither as crossing nets nor for a marker (B1). A caller may name
+# in ::scratch_hook a file of its own steps for the scratch session (flow/route_scratch.tcl).
+proc route_in_scratch {label changed cells work {hold_clocks 0}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set changed [lsort -unique $changed]
@@ -47,7 +66,8 @@ proc route_in_scratch {label changed cells work} {
     close $stream
     set env_list [list FLOW_HOME=$::env(FLOW_HOME) LIBS=$libraries DEF=$work/${label}_open.def \
       CHANGED=$work/${label}_changed.txt CELLS=$work/${label}_cells.txt LABEL=$label \
-      DRC_REPORT=$::env(DRC_REPORT) WIRES=$work/${label}_routed.def THREADS=$threads]
+      DRC_REPORT=$::env(DRC_REPORT) WIRES=$work/${label}_routed.def THREADS=$threads HOLD_CLOCKS=$hold_clocks \
+      SCRATCH_HOOK=[expr {[info exists ::scratch_hook] ? $::scratch_hook : ""}]]
     puts "$label: routing [llength $changed] nets in scratch session $session, log $work/${label}_route_$session.log"
     if {[catch {exec env {*}$env_list openroad -threads $threads -no_init -no_splash -exit $::scratch_script \
         > $work/${label}_route_$session.log 2>@1} message]} {
@@ -90,6 +110,7 @@ proc route_in_scratch {label changed cells work} {
         set name [string map {\\[ [ \\] ]} $name]
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && !($hold_clocks && [$net getSigType] eq "CLOCK")
             && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
           incr named
           if {$name ni $opened} {
@@ -266,15 +287,7 @@ proc write_back {label def_path names_path} {
     dict set wanted $name 1
   }
   close $stream
-  set stream [open $def_path]
-  set text [read $stream]
-  close $stream
-  set start [string first "\nNETS " $text]
-  set end [string first "\nEND NETS" $text $start]
-  if {$start < 0 || $end < 0} {
-    error "$label: no NETS section in $def_path"
-  }
-  set text [string range $text $start $end]
+  set text [def_nets $label $def_path]
   set written {}
   foreach {range} [regexp -all -indices -inline -line {^\s*- \S+} $text] {
     lassign $range first last

@@ -62,7 +62,7 @@ proc setup_by_vt {margin hold_floor rounds} {
       if {[dict exists $::vt_swapped [$inst getName]] || ![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
         continue
       }
-      set hold [hold_slack_of $inst]
+      set hold [output_slack $inst slack_min]
       if {$hold ne "" && $hold < $hold_floor} {
         continue
       }
@@ -77,8 +77,9 @@ proc setup_by_vt {margin hold_floor rounds} {
   return $count
 }
 
-# Least hold slack (ps) at the instance's output pins, or "" when it has none.
-proc hold_slack_of {inst} {
+# Least slack (ps) of the given property (slack_min for hold, slack_max for setup) at the instance's output pins,
+# or "" when it has none.
+proc output_slack {inst property} {
   set worst ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -88,26 +89,7 @@ proc hold_slack_of {inst} {
     if {$pin eq ""} {
       continue
     }
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-# Least setup slack (ps) at the instance's output pins, or "" when it has none.
-proc setup_slack_of {inst} {
-  set worst ""
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set pin [sta::find_pin [$iterm getName]]
-    if {$pin eq ""} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
@@ -131,7 +113,7 @@ proc hold_by_vt {margin setup_floor rounds} {
       if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
         continue
       }
-      set setup [setup_slack_of $inst]
+      set setup [output_slack $inst slack_max]
       if {$setup ne "" && $setup < $setup_floor} {
         continue
       }

@@ -12,7 +12,7 @@ $(STAMPS)/b1-$(B1_KEY): $(A0_STAMP) $(WORK)/flow.sdc
 	$(B1_INPUTS) OUTPUT=$(B1_RESULTS)/6_1_fill.odb NETLIST=$(B1_RESULTS)/6_1_fill.v \
 	  ROUTE_SPEF=$(WORK)/b1_route.spef DRC_REPORT=$(WORK)/b1_drc.rpt REPORT=$(WORK)/b1_timing.rpt \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/b1.tcl | tee $(WORK)/b1.log
-	cp $(A0_RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=b1 do-6_report do-gds
 	touch $@
 
