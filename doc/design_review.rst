@@ -160,8 +160,8 @@ B1 revision
 
 The plan of the B1 revision was reviewed in the same way, by a reviewer given only the requirements and that plan. No
 case gave a wrong result. The faults below are fixed in the specification (*B1 revision*) and the interface
-specification (*Revisions A0 and B1*). The patched testbench, the change script and the B1 sign-off configuration do not
-exist yet, and each row says so where it names them.
+specification (*Revisions A0 and B1*). The runs that cover them are those of run r08, *B1 on A0: the change script, its
+sign-off and the XOR*, on its build b1-1; B1 is not signed off, since its XOR shows M1 changed (row R22).
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +180,8 @@ exist yet, and each row says so where it names them.
      - The flag takes ``~stage_drop_pulse`` from the QN of its flop, and ``rst_n_sync`` from the QN of the reset
        synchronizer's second stage or a buffer that A0 placed on that net. S8 is OR2(``~flag``, clear) and S9 is
        NAND2(``~stage_drop_pulse``, S8). The change script stops if an input is missing.
-     - ``equiv`` and ``rtl`` of sign-off on B1, and an ``egress`` case of the patched testbench in which a drop for an
-       event accepted on edge *n* sets the flag on edge *n* + 6, neither made yet
+     - ``equiv`` and ``rtl`` of sign-off on B1 (run r08, b1-1: both pass), and the ``egress`` case of the patched
+       testbench in which a drop for an event accepted on edge *n* sets the flag on edge *n* + 6 (``bench`` passes)
    * - R17
      - The A0 names of the command register's flops were not given, and address bits 9:2 also drive ``rate_index``, so
        the script could take the wrong flops.
@@ -189,7 +189,8 @@ exist yet, and each row says so where it names them.
      - Every input of the gate tables is listed with its A0 instance and pin, read from the synthesized netlist, and
        with how the script finds it. The write bit and data flops carry the names ``rate_write`` and
        ``rate_write_data``, and the address flops ``command_address``.
-     - dry run of the change script, and ``equiv`` of sign-off on B1, neither made yet
+     - the change script's log, which lists each input with its A0 instance, and ``equiv`` of sign-off on B1 (run r08,
+       b1-1: passes)
    * - R18
      - The equivalence had no pairing of the flag register with its spare flop, and a patch that decoded address bits
        10:2 would differ from the gates at 0x088, which no access reaches.
@@ -197,7 +198,7 @@ exist yet, and each row says so where it names them.
      - The specification pairs ``u_regs.sample_drop`` with F1, and gives the pairing of ``feedback_d7_cut`` and of the
        other 31 spare flops, compared with ``scan_en`` at 0. The patch decodes bits 10, 6 and 5:2 exactly as the
        gates do. The spare flop keeps its A0 name.
-     - ``equiv`` and ``rtl`` of sign-off on B1 against the patched RTL, not made yet
+     - ``equiv`` and ``rtl`` of sign-off on B1 against the patched RTL (run r08, b1-1: both pass)
    * - R19
      - Hold buffers were not bounded, and the shortest new path into F1, from ``rst_n_sync`` through one gate, was
        missing from the timing table.
@@ -205,21 +206,23 @@ exist yet, and each row says so where it names them.
      - The timing table adds that path and a hold budget of five ``BUFx2``, worked out from the FF Liberty and the
        skew bound and counted in the flag's 18 cells. The script reads the clock arrivals of the new paths' flops from
        the A0 database.
-     - timing report of the change script at SS and FF, and ``slack`` of sign-off on B1, neither made yet
+     - timing report of the change script at SS and FF (run r08, b1-1: every changed path met, no hold buffer used)
+       and ``slack`` of sign-off on B1 (passes)
    * - R20
      - The masters of a spare group were not listed, so nothing showed that a group holds the ``OR2x2``, ``NOR2x1``,
        ``INVx2``, ``AND2x2``, ``NAND2x1`` and ``BUFx2`` that B1 needs.
      - medium
      - The specification lists the ten masters and the tie cell of a group.
-     - ``make check-spares`` on run r05 counts the spares but not their masters. Dry run of the change script, not
-       made yet
+     - ``make check-spares`` counts the spares but not their masters. The change script's log lists the free spares
+       of each master and the one that each gate takes (run r08)
    * - R21
      - The flag was cleared only by a write with bit 2 set, so a write of 0x0 or 0x2 to ``STATUS`` left it set, against
        the requirement that it clears on write.
      - medium
      - Any write to ``STATUS`` clears the flag, whatever its data, and a drop on the same edge wins. ``RX_DROP`` keeps
        its A0 behaviour. The gate on data bit 2 is gone, and the flag takes 12 gates.
-     - ``regs`` cases of the patched testbench that write 0x0, 0x2, 0x4 and 0x6 to ``STATUS``, not written yet
+     - ``regs`` cases of the patched testbench that write 0x0, 0x2, 0x4 and 0x6 to ``STATUS`` (``status_write_0`` to
+       ``status_write_6``), which fail on A0's RTL (``make b1-bench-a0``) and pass on B1's
    * - R22
      - The checks of a metal-only change were not planned. The plan named no XOR run, no B1 sign-off configuration and
        no B1 testbench cases, and did not say which flow steps the change script must not run.
@@ -228,7 +231,8 @@ exist yet, and each row says so where it names them.
        ``signoff/ganga_cce_b1.toml`` with a ``[frozen]`` table from A0's final database, and the patched testbench's
        runs. The script runs no diode insertion, ``repair_design``, ``repair_timing``, detailed placement or filler
        insertion, and removes an antenna violation only by a change of layer.
-     - the XOR run, sign-off on B1 and the patched testbench, none made yet
+     - the XOR run, sign-off on B1 and the patched testbench (run r08). The XOR of b1-1 fails on M1: the router lands
+       VIA12s past the ends of pins, so B1 is not signed off
    * - R23
      - ``ID`` reads 0x4343_4501 in both revisions, so software cannot tell B1 from A0.
      - low
@@ -239,8 +243,8 @@ exist yet, and each row says so where it names them.
      - The register map still gave bits 31:2 of ``STATUS`` as reserved.
      - low
      - The ``STATUS`` row gives bit 2 as ``SAMPLE_DROP`` in B1 only.
-     - ``regs`` reads ``STATUS`` with bit 2 clear in A0. A ``regs`` case of the patched testbench reads the flag set,
-       not written yet
+     - ``regs`` reads ``STATUS`` with bit 2 clear in A0. The patched testbench's ``read_keeps_flag`` and
+       ``flag_read_through_handshake`` read the flag set
    * - R25
      - The flag holds its value in most cycles but sits on an ungated leaf, against the rule of Clock gates.
      - low

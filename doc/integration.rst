@@ -7,7 +7,8 @@ resets, scan chains, supplies, and the hand-off views with the way each is made.
 the *Ganga-CCE interface*, and the block's own plan in the *Ganga-CCE specification*.
 
 Figures that come from a flow run name it. Run r06 is recorded in *Closure pass with the fixes at their causes*, run r07
-in *Closure run with the floorplan on the bump pattern, and the ECO stage*.
+in *Closure run with the floorplan on the bump pattern, and the ECO stage*. A0 is run r07's database after the ECO
+stage's seventh attempt (the flow variant ``eco``), and "A0" below names the figures of that database.
 
 Pins
 ----
@@ -136,19 +137,19 @@ derates) and by sign-off (mean register arrival).
      - Measured
    * - ``clk``
      - insertion delay, latest register
-     - run r06: 364.5 ps at SS with SPEF (a bank macro; flops 363.7 ps)
+     - A0: 301.0 ps at SS with SPEF (a bank macro; flops 298.4 ps)
    * - ``clk``
      - mean register arrival
-     - run r06: 328.4 ps at SS with SPEF; sign-off's reference mean 305.0 ps
+     - A0: 277.5 ps at SS with SPEF; sign-off's reference mean 258.1 ps (its clock arrival figure, from which the port budgets count)
    * - ``clk``
      - skew over flops and macro clock pins
-     - run r06: 57.9 ps at SS with SPEF
+     - A0: 51.1 ps at SS with SPEF
    * - ``hclk``
      - insertion delay, latest register
-     - run r06: 139.5 ps at SS with SPEF
+     - A0: 105.5 ps at SS with SPEF
    * - ``hclk``
      - mean register arrival
-     - run r06: 130.8 ps at SS with SPEF
+     - A0: 98.7 ps at SS with SPEF
 
 Each Liberty model carries the insertion delay of its corner as the clock pins' ``max_clock_tree_path`` and
 ``min_clock_tree_path``, and ``make views`` prints each clock's mean register arrival at each corner in its log.
@@ -202,7 +203,7 @@ Scan
      - 1
      - the tester's 100 MHz clock on both ``clk`` and ``hclk``
 
-Every flop except the synchronizers' (14 in runs r05 and r06) is a mux-scan flop on a chain. ``scan_en`` selects the scan
+Every flop except the synchronizers' (14 in runs r05 to r07) is a mux-scan flop on a chain. ``scan_en`` selects the scan
 input and opens every clock gate. No logic reads ``scan_mode``, so capture cycles (``scan_en`` low) are timed by the functional
 constraints. Scan flops have no asynchronous reset, and the synchronizers, which do, are on no chain.
 
@@ -218,12 +219,12 @@ constraints. Scan flops have no asynchronous reset, and the synchronizers, which
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
      - ``clk``
-     - run r06: 1,236 each
+     - A0: 1,236 each
    * - 8
      - ``scan_in[8]``
      - ``scan_out[8]``
      - ``hclk``
-     - run r06: 84
+     - A0: 84
 
 The ``clk`` flops are cut into eight strips from west to east, chain 0 the westmost, and each chain runs up and down
 its strip so that it starts and ends near the scan pins. No chain crosses between the clocks. The scan flop has only an
@@ -255,13 +256,13 @@ bumps, and the block takes all of it, so the chip's drop up to the bumps comes o
    * - Figure
      - Measured
    * - power at the testbench workload, SS
-     - run r07 base: 218.1 mW, of which 195.1 mW macros (estimate)
+     - A0: 219.4 mW, of which 195.1 mW macros (estimate)
    * - static drop at sign-off, with the macros' Liberty power and the specification's macro powers
-     - run r07 base: 1.82% on ``VDD``, 2.06% on ``VSS`` (estimate)
+     - A0: ``VDD`` within 2% (run r07 base: 1.82%), 2.06% on ``VSS`` (estimate)
    * - static drop with the specification's macro powers alone (``flow/ir.tcl``)
-     - run r07 base: 1.27% on ``VDD``, 1.31% on ``VSS`` (estimate)
+     - A0: 1.27% on ``VDD``, 1.31% on ``VSS`` (estimate)
 
-The ground drop at sign-off misses its budget in run r07 at the upper bank row, with the bank rows centred between
+The ground drop at sign-off misses its budget in A0 at the upper bank row, with the bank rows centred between
 the bump rows. Sign-off adds the configuration's macro power to the fakeram views' own internal power, so its figure
 counts more macro power than the specification's budget; ``flow/ir.tcl``, with the specification's macro powers alone,
 stands in for it (``make check-ir``).
@@ -269,8 +270,8 @@ stands in for it (``make check-ir``).
 Hand-off views
 --------------
 
-``make views`` writes the views of A0 (the flow variant ``base``; ``VARIANT=eco`` for the ECO stage's) to ``build/views/base/``, and ``make views VARIANT=b1`` those of B1 to
-``build/views/b1/``. Each is built from the flow variant's final database, and rebuilt when the database, its
+``make views`` writes the views of A0 (the flow variant ``eco``, ``A0_VARIANT``) to ``build/views/eco/``, and ``make
+views VARIANT=b1`` those of B1 to ``build/views/b1/``. Each is built from the flow variant's final database, and rebuilt when the database, its
 parasitics, the constraints or ``flow/views.tcl`` change. The logs are in ``logs/`` beside the views.
 
 .. list-table::
@@ -348,13 +349,40 @@ unknown:
 * setup and hold of paths that start or end at a macro, at SS and FF, where the constraints derate the macros' arcs by
   10% instead of 5% to allow for this;
 * the arcs of the timing models that pass through a macro, at SS and FF, which carry no derate;
-* the block's power, since 195.1 mW of the 218.2 mW in run r06 is the macros', and the static drop that follows from it.
+* the block's power, since 195.1 mW of the 219.4 mW of A0 is the macros', and the static drop that follows from it.
 
 Revision B1
 -----------
 
 B1 is a metal-only revision of A0, and both ship. A change script applies it to A0's final database, where it connects
-spare cells that A0 already holds and adds, moves or resizes no cell. Devices, contacts and M1 stay as in A0, and only
-M2 to M7 and their vias differ, so the outline, pins, supplies and clock tree are A0's. What B1 changes at the ports and
+spare cells that A0 already holds and adds, moves or resizes no cell. By plan, devices, contacts and M1 stay as in A0,
+and only M2 to M7 and their vias differ, so the outline, pins, supplies and clock tree are A0's; build b1-1 keeps all
+of that but M1 (below). What B1 changes at the ports and
 registers is given in the *Ganga-CCE interface*, section *Revisions A0 and B1*. Both revisions read the same ``ID``.
 B1's results are a flow variant of their own, and ``make views VARIANT=b1`` writes its views.
+
+How B1 is applied to A0:
+
+1. ``make b1`` runs ``flow/b1.tcl`` on A0's final database with A0's SPEF and the flow's SDC. The script finds the
+   registers of both changes by their A0 names, takes the nearest free spares of each master by query, prints each
+   gate with its spare and place (8 cells for the cut limit, 13 for the flag, against 30 each), and checks that no
+   cell is added, removed, moved or resized and that no pin moved but those of the change.
+2. It removes the wires of the changed nets and routes them on M2 to M7 in a scratch session, with every other net,
+   every clock net among them, held as fixed wiring; nets whose M1 or M2 wires cross a reconnected spare are routed
+   again with them. The router's checker reads the written-back database, and nets that a marker names are routed
+   again in a further session. The result is extracted on a written copy and the changed paths are timed at SS and FF;
+   the script stops if a path misses, if a clock net's wires changed or if an antenna rule breaks.
+3. The flow's final report and GDS step then finish the variant ``b1`` as they finish A0: fill stays as in A0.
+4. ``make signoff-b1`` signs B1 off with ``signoff/ganga_cce_b1.toml``, which includes the same locked limits and
+   freezes placement, base layers, clock tree, pins, pin order and outline from A0's final database; ``make xor``
+   compares B1's GDS with A0's layer by layer and fails on any difference in the device layers, the contacts or M1.
+
+On A0 (run r08, build b1-1, commit df1b9fd) the change took ``spare_flop_30`` for the flag, routed 52 changed and 45
+crossing nets in one session and 2 nets in a second, changed no clock net, and left every changed path met at SS and
+FF without a hold buffer; the index loop keeps 199.5 ps of setup slack at SS. The table of the changed paths is in the
+*Ganga-CCE specification*, section *B1 revision*.
+
+B1 is not signed off, and its views are those of build b1-1, for trial integration only: B1's XOR against A0 shows M1
+changed in 149 pieces of VIA12 landings, each up to 18 x 11 nm at the end of a pin, so as built it is not a
+metal-only change of A0's M1. Devices and contacts are unchanged. The run record of run r08 gives the cause and the
+open work.

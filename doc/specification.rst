@@ -928,8 +928,9 @@ at FF. The budget is therefore two ``BUFx2`` on each input path of F1 and one on
 status register's cluster. A budgeted buffer is connected only where the script's FF report shows a miss, at the input
 of S10 from ``rst_n_sync``, at the input of S9 from ``~stage_drop_pulse`` or between S11 and S12. The script stops with
 an error if a path still misses with its budget used. The other paths pass at least five gates, start and end on F1, or
-are longer than the A0 path that they replace. The change script measures the B1 figures of this table, and none of them
-is known yet.
+are longer than the A0 path that they replace. The change script measures the B1 figures of this table on B1's own
+extraction; those below are from its run on A0 (run r08, build b1-1, commit df1b9fd), which needed none of the
+budgeted hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -942,43 +943,43 @@ is known yet.
    * - index loop, the D7 and D8 index registers to themselves
      - none added
      - none
-     - at least 60 ps (A0 243.3 ps), B1 to be measured
-     - to be measured
+     - at least 60 ps; B1 199.5 ps (A0 197.3 ps, ``make timing-final``)
+     - 19.6 ps
    * - ``feedback_d6_cut`` to ``feedback_d7_cut``
      - at most 3 (C1, C2, and C3 or an ``AND2x2``), at least 1 (an ``AND2x2``)
      - none
-     - to be measured
-     - to be measured
+     - 515.2 ps
+     - 52.9 ps
    * - command register to the flag
      - at most 8 (S1, S3, S4, S5, S7, S8, S9, S10), at least 5 (S6 to S10)
      - none
-     - to be measured
-     - to be measured
+     - 315.2 ps
+     - 86.5 ps
    * - ``stage_drop_pulse`` to the flag
      - 2 (S9, S10)
      - 2
-     - to be measured
-     - to be measured
+     - 566.7 ps
+     - 54.4 ps
    * - ``rst_n_sync`` to the flag
      - 1 (S10)
      - 2
-     - to be measured
-     - to be measured
+     - 423.6 ps
+     - 144.2 ps
    * - flag to itself
      - 3 (S8, S9, S10)
      - none
-     - to be measured
-     - to be measured
+     - 521.9 ps
+     - 103.6 ps
    * - command register to ``response_read_data[2]``
      - 6 (S1, S3, S4, S5, S11, S12)
      - none
-     - to be measured
-     - to be measured
+     - 127.7 ps
+     - 58.2 ps
    * - flag to ``response_read_data[2]``
      - 2 (S11, S12)
      - 1
-     - to be measured
-     - to be measured
+     - 530.9 ps
+     - 61.9 ps
 
 Gate count
 ~~~~~~~~~~
@@ -1015,7 +1016,11 @@ antenna violation on a changed net is removed only by a change of layer in its r
 place. Run without writing, the script lists each input that it found, the spare that it would take for each gate and
 the clock arrivals that it read, so that its choices can be checked before any wire changes.
 
-B1 is accepted by these runs. None of them exists yet.
+B1 is accepted by these runs. Run r08 made each of them on build b1-1 (*B1 on A0: the change script, its sign-off and
+the XOR*): the patched testbench and every sign-off check but ``frozen`` and ``ir`` pass, and the XOR fails on M1, so
+B1 is not accepted. The router lands VIA12s past the ends of M1 pins, and it chooses new access points on every net
+that it routes again, so M1 changed in 149 small pieces. A change that leaves M1 as it is needs every landing inside
+its pin, which the router could not be held to (build b1-3), or the spares' pins brought up to M2 in A0 already.
 
 .. list-table::
    :header-rows: 1

@@ -98,8 +98,8 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 8,770 with scan
      - r07-closure-eco
    * - r07 ECO
-     - 4b7ae86 (ECO stage on r07's base)
-     - GDS of the flow variant ``eco`` (A0), whole sign-off
+     - 4b7ae86 (ECO stage on r07's base, attempt 6)
+     - GDS of the flow variant ``eco``, whole sign-off
      - +14.1
      - 0.000
      - +5.9 ps (FF)
@@ -108,3 +108,25 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,456
      - 8,770 with scan
      - r07-closure-eco
+   * - r07 ECO 7
+     - 6b83a49 (ECO stage on r07's base, attempt 7)
+     - GDS of the flow variant ``eco`` (A0), whole sign-off
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off
+     - 65,456
+     - 8,770 with scan
+     - r07-closure-eco
+   * - r08
+     - df1b9fd (B1 change script on A0, build b1-1)
+     - B1 database, GDS, whole sign-off of B1, XOR against A0
+     - +14.3
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off; XOR: M1 changed in 149 pieces
+     - 65,307 (patched RTL)
+     - n/a
+     - r08-b1-on-a0

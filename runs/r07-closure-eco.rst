@@ -3,8 +3,8 @@ Closure run with the floorplan on the bump pattern, and the ECO stage
 Run r07 took the frozen RTL (commit a856a2a) through the flow of commit 1dfb5f3 (the fixes found in run r06) from a
 build folder that held only run r06's synthesis, whose key was unchanged, to GDS at 10 threads. A whole sign-off run
 judged the base database. The ECO stage (``flow/eco.tcl``, flow variant ``eco``) then repaired what the base run left,
-on the routed database, in six attempts; the sixth (commit 4b7ae86) is A0, and its whole sign-off run ended SIGNOFF
-OPEN with the IR ``tool:`` row and one routing marker pending. Neither database is signed off.
+on the routed database, in seven attempts. The seventh (commit 6b83a49) is A0: its whole sign-off run ended SIGNOFF
+OPEN with only the IR ``tool:`` row pending, and every own check passes. A0 is not SIGNOFF PASS.
 
 Changes against run r06
 -----------------------
@@ -150,12 +150,52 @@ to the picosecond. It ran three times.
    * - 6
      - the same, with only stubs no longer than half the layer's width written as patches: those lie inside the
        extension of the wire they continue, and the extractor does not need them
-     - A0. Session 1 and 2 as in attempt 5; after extraction one pin read over the slew limit on the stage's own
+     - Session 1 and 2 as in attempt 5; after extraction one pin read over the slew limit on the stage's own
        measure, which a second round could not mend and sign-off's electrical check passes. 49 minutes beside a
-       sign-off run. Sign-off: SIGNOFF OPEN (below)
+       sign-off run. Sign-off: SIGNOFF OPEN with the routing marker of attempt 5 (below)
+   * - 7
+     - the same, with the held nets' patches held too (commit 6b83a49). The scratch session copies each held net's
+       wires as special wiring through the wire path iterator, which gives segments and vias but no patches (RECT):
+       119,784 of the router's own patches, on 46,791 nets, were missing from the held wiring, and the marker of
+       attempts 5 and 6 lay between ``net9479``'s new M2 wire and a 23 nm patch of ``u_limiter/_13820_`` beside its
+       via. The patches are now read from the session's DEF and held as special boxes
+     - A0. Session 1: 55 changed and 71 crossing nets routed with no router marker, and the check of the
+       written-back database found none on a signal net (attempts 5 and 6: 18 markers on 9 nets, then a second
+       session). Extracted and timed again: setup and hold met, latest clock arrival 301.0 ps, no register clock pin
+       over 55 ps at SS; one pin at the slew limit on the stage's measure (``scan_out[7]``, already ``BUFx6f``), which
+       sign-off's electrical check passes. 41 minutes beside the clean rebuild's detailed route. Sign-off: SIGNOFF
+       OPEN with only the IR ``tool:`` row (below)
 
-Sign-off of A0 (ECO attempt 6)
+Sign-off of A0 (ECO attempt 7)
 ------------------------------
+``signoff run signoff/ganga_cce.toml -D variant=eco -j 8 --record`` (sign-off 1.6d, flow and ECO of commit 6b83a49),
+37 minutes beside the clean rebuild's detailed route: SIGNOFF OPEN, 27 checks passed; its figures are in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  ir           drop/VSS: 2.0644 % (at most 2) (tool: row)
+   PASS  lock, placement, size, design, structure, grid, equiv, parasitics, electrical, slack, crossings, corners,
+         lvs, bench, coverage, macros, constrained, exceptions, clocks, sdc, gatesim, power, routing, drc, mutants,
+         rtl, goals
+   figures: setup +14.0 ps (func, SS), +108.5 ps (TT); shift +573.1 ps; hold +5.9 ps (FF); clock slew 47.4 ps;
+            skew 43.6 ps; port skew 15.8 ps; power 219.4 mW; 0 router and 0 DRC markers; 555,338 um of wire
+
+Own checks on A0 (``make layout-checks scan-shift reset-sim`` with their ``-bad`` targets, on the same database):
+
+.. code-block:: text
+
+   utilization PASS   placed 52.16% (cells and macros), 52.56% with taps; final 53.81%, 54.21% with taps
+   slvt PASS          7,833 of 72,863 cells are SLVT, 10.75% (final); 10,035 of 65,433, 15.34% (synthesized)
+   spares PASS        1,162 spares without ties (1,130 gates, 32 flops), 113 ties; least 10 gates in an open tile
+   clock_tree PASS    clk insertion 301.0 ps at a bank macro (flops 298.4 ps), skew 51.1 ps, mean 277.5 ps;
+                      1,530 port registers, worst +15.6 ps from the mean; hclk 105.5 ps, skew 25.0 ps
+   ir PASS            flow/ir.tcl: VDD 1.27%, VSS 1.31% (at most 2%)
+   scan shift PASS    6_final.v: 8 chains of 1,236 and one of 84 traced and shifted
+   reset PASS         four-state reset simulation of the final netlist
+
+Sign-off of the ECO database (attempt 6)
+----------------------------------------
 ``signoff run signoff/ganga_cce.toml -D variant=eco -j 14 --record`` (sign-off 1.6d, flow and ECO of commit 4b7ae86),
 27 minutes: SIGNOFF OPEN, 26 checks passed; its figures are in ``runs/signoff.csv``.
 
@@ -168,9 +208,9 @@ Sign-off of A0 (ECO attempt 6)
    figures: setup +14.1 ps (func, SS), +108.5 ps (TT); shift +573.1 ps; hold +5.9 ps (FF); clock slew 47.4 ps;
             skew 43.6 ps; port skew 15.8 ps; power 219.4 mW; 0 DRC markers
 
-``net9479`` was routed again by the ECO; ``u_limiter/_13820_`` was held as fixed wiring during that route. The router
-does not hold new wires to corner spacing against held special wiring, and its checker on the written-back database
-did not report this marker, which lies off the checker's tile lines. Own checks on A0: utilization PASS (54.21% with
+``net9479`` was routed again by the ECO; ``u_limiter/_13820_`` was held as fixed wiring during that route, without
+its patches, which the held wiring lacked (attempt 7). The router's checker on the written-back database did not
+report this marker, which lies off the checker's tile lines. Own checks on attempt 6: utilization PASS (54.21% with
 taps), SLVT PASS (10.75%), spares PASS, clock_tree PASS (insertion 300.9 ps at a bank macro, flops 298.3 ps, skew
 51.1 ps, mean 277.4 ps, port registers within 16.0 ps), ir PASS (``flow/ir.tcl`` 1.27% VDD, 1.31% VSS), scan shift
 PASS, four-state reset PASS; the index loop keeps 197.3 ps of setup slack at SS (``make timing-final``).
@@ -258,6 +298,15 @@ database. Shifting the window by three cells did not move them. The stage leaves
 line. Of the 18 left, the same 18 came back after the 9 nets they name were routed again three times; the scratch
 session's own check of its DEF found none at those places, which points at the write-back (see the lvs item above).
 The checker over the whole die at once took more than 46 GB and was stopped by the system.
+
+Held wiring without patches. The scratch route holds every untouched net by copying its wires into special wiring
+through the wire path iterator, which gives a net's segments and vias but not its patches. On A0's base database
+119,784 patches on 46,791 nets (the router puts short M2 to M7 rectangles beside vias for minimum area and
+end-of-line rules) were therefore not in the held wiring, and the router saw no metal there. The last routing marker
+of attempts 5 and 6 was at such a patch. With the patches read from the session's DEF and held as special boxes
+(attempt 7), the first session left no marker on a signal net where attempts 4 to 6 left 18 on 9 nets, and sign-off's
+routing check passes. The route check (``drt::check_drc`` on the written copy) did not report the attempt-6 marker,
+so it is not the same check as sign-off's; sign-off's ``routing`` remains the judge.
 
 Static IR drop. The bank rows centred between a ground and a supply bump row lowered sign-off's ground drop from 2.12%
 to 2.06%; VDD reads 1.82%. The worst pins are still on the upper bank row (``runs/ir_vss.png``). ``flow/ir.tcl``, with

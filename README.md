@@ -11,16 +11,16 @@ eligible. It is one flat ASAP7 block, `ganga_cce`, at 1.2 GHz with 23 fakeram ma
 ## Targets and results
 
 Figures come from run r07 (`runs/r07-closure-eco.rst`): RTL at commit a856a2a, flow at commit 1dfb5f3 to the base
-database, then the ECO stage (`make eco`, flow variant `eco`) of commit 4b7ae86 on it, which is A0
-(`A0_VARIANT=eco`). Sign-off figures are those of the whole sign-off run of the ECO stage's sixth attempt (sign-off
-1.6d, `-j 14 --record`, see the run record), recorded in `runs/signoff.csv`, on the extracted layout with propagated
-clocks, the worst over both modes, with the feed points of the committed `signoff/power_sources.toml` (unchanged
-since run r06). The project's own checks ran on the same database. The column "r07 base" gives the base database's
-figures before the ECO stage, for comparison.
+database, then the ECO stage (`make eco`, flow variant `eco`) of commit 6b83a49 on it, its seventh attempt, which is
+A0 (`A0_VARIANT=eco`). Sign-off figures are those of the whole sign-off run of that database (sign-off 1.6d,
+`-j 8 --record`, see the run record), recorded in `runs/signoff.csv`, on the extracted layout with propagated clocks,
+the worst over both modes, with the feed points of the committed `signoff/power_sources.toml` (unchanged since run
+r06). The project's own checks ran on the same database. The column "r07 base" gives the base database's figures
+before the ECO stage, for comparison.
 
 | Target | Limit | Measured (A0, r07 with ECO) | r07 base | From |
 |---|---|---|---|---|
-| Core clock | 1.2 GHz (0.833 ns) | setup slack +14.1 ps at SS, +108.5 ps at TT | -18.5 ps at SS (62 endpoints) | sign-off `slack` |
+| Core clock | 1.2 GHz (0.833 ns) | setup slack +14.0 ps at SS, +108.5 ps at TT | -18.5 ps at SS (62 endpoints) | sign-off `slack` |
 | Scan shift clock | 100 MHz | setup +573.1 ps at SS | +573.1 ps | sign-off `slack` |
 | Index loop slack | at least 60 ps at SS | 197.3 ps | 195.9 ps | `make timing-final` |
 | Hold | no negative slack | +5.9 ps at FF | -0.5 ps at FF (1 endpoint) | sign-off `slack` |
@@ -33,14 +33,14 @@ figures before the ECO stage, for comparison.
 | Outline | 3:2, die at most 32,125 um2 | die 219.51 x 146.34 um (32,123 um2), core 217.35 x 144.18 um | same | sign-off `placement`, `goals` |
 | Starting utilization | 52% | 52.16% placed, 54.21% final with taps | 54.20% final | `make check-utilization` |
 | SLVT share | at most 35% of cells | 10.75% final, 15.34% synthesized | 9.89% final | `make check-slvt` |
-| Insertion delay, skew | 350 ps, 80 ps at SS | 300.9 ps latest at a bank macro (flops 298.3 ps, mean 277.4 ps), 51.1 ps | 354.8 ps, 60.4 ps | `make check-clock-tree` |
-| Port registers | within 30 ps of the mean arrival | 1,530 registers, worst +16.0 ps | worst -23.5 ps | `make check-clock-tree`, sign-off `clocks` |
+| Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps latest at a bank macro (flops 298.4 ps, mean 277.5 ps), 51.1 ps | 354.8 ps, 60.4 ps | `make check-clock-tree` |
+| Port registers | within 30 ps of the mean arrival | 1,530 registers, worst +15.6 ps | worst -23.5 ps | `make check-clock-tree`, sign-off `clocks` |
 | Clock slew | 60 ps at TT | 47.4 ps | 75.2 ps (34 pins over) | sign-off `clocks` |
 | Signal slew | 0.32 ns at SS | no pin over | 0.364 ns (24 pins over) | sign-off `electrical` |
 | Spare cells | at least 1,000 spread over the core, 32 scan flops | 1,130 gates and 32 scan flops, 113 ties, in every open tile; flops on leaves and chains | same | `make check-spares` |
 | Scan chains | 8 in `clk`, 1 in `hclk` | 8 of 1,236 flops, 1 of 84, shifted through on the final netlist | same | `make scan-shift` |
 | Static IR drop | 2% per rail | sign-off: VSS 2.06%, VDD passes (pending, `tool:`); `flow/ir.tcl`: 1.27% VDD, 1.31% VSS | sign-off VSS 2.06%, VDD 1.82% | sign-off `ir`, `make check-ir` |
-| Routing | no marker | one corner-spacing marker on M2 (pending) | none | sign-off `routing` |
+| Routing | no marker | none | none | sign-off `routing` |
 | Power | | 219.4 mW at the workload (195.1 mW of it macros) | 218.1 mW | sign-off `power` |
 
 ![routed layout of A0 with its clock trunk (blue) and tree (red)](runs/layout.png)
@@ -49,22 +49,22 @@ figures before the ECO stage, for comparison.
 
 ## Status
 
-A0 is not signed off. The whole sign-off run of A0 (the ECO stage's sixth attempt) ended SIGNOFF OPEN: 26 checks
-passed, among them slack, electrical, clocks, parasitics, lvs, drc, gatesim, mutants and rtl; open are `ir`, the
-`tool:` row, and `routing`, one corner-spacing marker on M2 between a net that the ECO routed again and a held
-neighbour. Both are rows of `signoff/pending` (see Open in A0).
+A0 is not signed off. The whole sign-off run of A0 (the ECO stage's seventh attempt) ended SIGNOFF OPEN: 27 checks
+passed, among them slack, electrical, clocks, routing, parasitics, lvs, drc, gatesim, mutants and rtl; open is only
+`ir`, the `tool:` row of `signoff/pending` (see Open in A0). Every own check passes on it.
 
 A0 is the ECO stage's database on run r07's base (`A0_VARIANT=eco`, the default). The stage repairs by threshold
 flavour first (`flow/vt_swap.tcl`): an LVT cell and its SLVT twin share outline and pins, so a swap needs no routing
-and times exactly on the extraction. The clock tree's 456 buffers and inverters went to SLVT (latest arrival 354.8 to
-300.9 ps), 165 cells on setup paths to SLVT and 9 on hold paths back to LVT. Only what a swap cannot mend changed
+and times exactly on the extraction. The clock tree's buffers and inverters went to SLVT (latest arrival 354.8 to
+301.0 ps), 165 cells on setup paths to SLVT and 9 on hold paths back to LVT. Only what a swap cannot mend changed
 cells: the three slow clock leaves were split, three scan-out drivers and two load clusters at the slew limit got
 stronger drive, and 20 hold buffers went in; those 55 nets and 71 crossing nets were routed in a scratch session
-with every other net held, checked by the router's checker on a written copy, extracted on a copy and timed again.
-Six attempts are in the run record: feeding late leaves from higher up made the tree later everywhere; repairing
-new nets without parasitics left setup at -19.0 ps; extracting the routed database in the stage's own session
-dropped every wire patch (thousands of corner-spacing and minimum-area markers at sign-off); writing every router
-stub as a patch left 21 nets with partial parasitics; the sixth writes only stubs within half a width as patches.
+with every other net held as fixed wiring, patches included, checked by the router's checker on a written copy,
+extracted on a copy and timed again. Seven attempts are in the run record: feeding late leaves from higher up made the
+tree later everywhere; repairing new nets without parasitics left setup at -19.0 ps; extracting the routed database in
+the stage's own session dropped every wire patch (thousands of corner-spacing and minimum-area markers at sign-off);
+writing every router stub as a patch left 21 nets with partial parasitics; the sixth left one corner-spacing marker
+against a held net's patch, because the held wiring lacked the router's patches; the seventh holds them.
 
 RTL freeze: the RTL is frozen at commit a856a2a. From then on, an RTL change needs a reason from a report, a review or
 a failing test, written in its commit. B1's RTL change lives as a patch in `eco/b1` and never touches `rtl/`.
@@ -86,44 +86,81 @@ Open in A0:
   macro power to the fakeram views' own internal power, so it counts more than the specification's budget; sign-off
   1.6d reads the same. The item is a `tool:` row in `signoff/pending`, and `make check-ir` (in `make own-checks` and
   `make signoff`) stands in for it.
-- Routing: one corner-spacing marker on M2 at (99.797, 55.755) um between `net9479`, which the ECO stage routed
-  again, and `u_limiter/_13820_`, held as fixed wiring during that route (pending row). The router does not hold new
-  wires to corner spacing against held special wiring, and its checker on the written-back database did not report
-  this one. The next ECO round needs that check to see it, or the held nets beside the rerouted ones routed too.
 - Hold buffers: 4,768 at the tree (1,601 on scan-shift endpoints, 330 on macro inputs, 2,837 functional), and 20
   more from the ECO stage, put in before the new clock nets were extracted; the extracted result may not need them all.
 - The ECO stage's route check (`drt::check_drc`) reports false markers along its 3.99 um tile lines, which the stage
-  leaves out within 45 nm of such a line, at the risk of missing a true marker there; sign-off's routing check judges
-  the result.
+  leaves out within 45 nm of such a line, at the risk of missing a true marker there. It also missed the marker that
+  sign-off found on the sixth attempt, so it is not the same check as sign-off's; sign-off's routing check judges the
+  result.
+- A rebuild of A0 by `make signoff` from a clean build folder has not yet been shown to give the same database (one
+  attempt was killed out of memory, below).
+- The ECO stage's files changed after commit 6b83a49 without a change in what they do for A0: the scratch route's
+  hook and clock holding, which only B1 sets (commits df1b9fd, 5e22019), one DEF reader and one output-slack procedure
+  (commit 08f4403). Its key changed with them, so `make a0` at a later commit runs the stage again; that run has not
+  been made, and the shared procedures were run only alone on A0's database.
 - Mutant survivors of the sign-off runs, listed as weaknesses of the testbench: the clock inverted at the gate of
   a counter (`u_regs.g_counter[6]`), which shows only when a read takes its response in the cycle of a count; a
   constant address bit of the lookup's pending-allocation table, not reached by bursts of new keys in one set; a
   timer-shifter term for shifts above 23, which cannot be reached because `TIMER_SHIFT` stores 23 for any larger
   value; and the command path's reset, not reached by a core reset at each of 24 offsets after a register write.
 
-B1, the metal-only revision from spare cells, is planned, reviewed and scripted, and its change script has run through
-to a routed database on run r06's A0, but B1 is not built from the A0 that ships, nor signed off. Its plan is in the
-specification (*B1 revision*) and the interface (*Revisions A0 and B1*), and a fresh review of it gave design review
-rows R16 to R25, each fixed in the plan. `eco/b1` holds the RTL, model and testbench changes. The patched testbench
-passes 16 of 16 runs on the patched RTL and fails its 21 new cases on A0's RTL (`make b1-bench-a0`). `flow/b1.tcl`
-takes the 8 gates of the cut limit and the 12 gates and spare flop of the drop flag from the nearest free spares,
-checks that no cell is added, removed, moved or resized, and routes the changed nets on M2 to M7 in a scratch session
-in which every other net is held as fixed wiring (`flow/route_scratch.tcl`); the routed wires are written back into the
-database read from A0 (`flow/scratch_wires.tcl`). On run r06's database this routed the 53 changed nets and 63 nets
-crossing the reconnected cells with no marker left, and every changed path met its timing at SS and FF (index loop
-241.2 ps of setup slack). The script's own comparison then reported the wires of 12,756 other nets as changed: the
-extractor writes every net's wires anew in its own order (the same metal as other segments; `extract_parasitics` on
-A0's database alone re-encoded 73,293 nets), and the script now reads A0's wires after one extraction too. That
-extraction in the script's own session is what broke the ECO's fourth attempt (it drops every patch of the wires),
-so the script must extract on a written copy, as the ECO stage now does, before it runs on A0; a trial on the fourth
-ECO database was stopped when that database was found broken. `signoff/ganga_cce_b1.toml` freezes placement, base
-layers, clock tree, pins and outline from A0's final database and has not run. Release 1.0 is not made. The XOR check (`scripts/xor_gds.py`) fails
-A0's GDS with one M1 shape moved (`make xor-bad`, 493 differing shapes) and passes A0 against itself. `make views`
-built run r06's hand-off views; `doc/integration.rst` gives the integration notes.
+B1, the metal-only revision from spare cells, is built from A0 by its change script and judged, but it is not signed
+off: as built it changes M1 (run r08, `runs/r08-b1-on-a0.rst`). Its plan is in the specification (*B1 revision*) and
+the interface (*Revisions A0 and B1*), and a fresh review of it gave design review rows R16 to R25, each fixed in the
+plan. `eco/b1` holds the RTL, model and testbench changes. The patched testbench passes 16 of 16 runs on the patched
+RTL and fails its 21 new cases on A0's RTL (`make b1-bench-a0`). `flow/b1.tcl` takes the 8 gates of the cut limit and
+the 12 gates and spare flop of the drop flag from the nearest free spares, checks that no cell is added, removed,
+moved or resized, routes the changed nets on M2 to M7 in a scratch session in which every other net, every clock net
+among them, is held as fixed wiring with its patches, extracts a written copy and times the changed paths.
+
+On A0 (build b1-1, commit df1b9fd, by hand on copies of A0's files, 60 minutes at 4 threads) every changed path met
+at SS and FF without a hold buffer, and the index loop keeps 199.5 ps of setup slack at SS. Sign-off of B1
+(`signoff/ganga_cce_b1.toml`, `--record`, SIGNOFF OPEN, 27 checks passed, figures in `runs/signoff.csv`) proves the
+B1 netlist equal to the patched RTL (`equiv`, `rtl`), and passes the patched testbench, slack (setup +14.3 ps, hold
++5.9 ps), electrical, clocks, routing, lvs and drc; open are `ir`, A0's `tool:` row, and `frozen` on M1, a new row. The project's XOR (`scripts/xor_gds.py`) finds no device or contact layer changed and M1 changed in 149 pieces:
+the router lands VIA12s past the ends of pins (up to 18 x 11 nm) and picks new access points on every net that it
+routes again. A build that obstructed the strips around the pins (b1-3, commit 05213ee) left 114 markers where the
+router found no access inside a pin, and was set aside. Both are rows of `signoff/pending` (see Open in B1).
+
+| Target | Limit | B1 (run r08, build b1-1) | From |
+|---|---|---|---|
+| Core clock | 1.2 GHz (0.833 ns) | setup +14.3 ps at SS, +108.8 ps at TT | sign-off `slack` |
+| Scan shift clock | 100 MHz | setup +573.1 ps at SS | sign-off `slack` |
+| Index loop slack | at least 60 ps at SS | 199.5 ps | the change script's timing report |
+| Hold | no negative slack | +5.9 ps at FF | sign-off `slack` |
+| Gates per change | at most 30 | 8 (cut limit), 13 (flag), no hold buffer | the change script |
+| Cells added, removed, moved, resized | none | none | sign-off `goals`, `frozen` |
+| Equivalence | B1 netlist equal to the patched RTL | proved | sign-off `equiv`, `rtl` |
+| Patched testbench | every run passes | 16 of 16 | sign-off `bench` |
+| Coverage, mutants | as A0 | 99.2% lines, 98.6% branches; 26 of 30, 19 of 20 in control | sign-off `coverage`, `mutants` |
+| Clock slew, skew | as A0 | 47.4 ps at TT; skew 43.6 ps, port skew 15.8 ps | sign-off `clocks` |
+| Devices, contacts | unchanged from A0 | unchanged | `make xor` |
+| M1 | unchanged from A0 | 149 pieces changed (pending) | `make xor`, sign-off `frozen` |
+| Static IR drop | 2% per rail | VSS 2.06% (pending, `tool:`), as A0 | sign-off `ir` |
+| Power | | 219.4 mW | sign-off `power` |
+
+Open in B1:
+
+- M1: the XOR must show M1 unchanged. The likely fix lies in A0: bring every spare pin up to M2 by a VIA12 that lies
+  inside the pin, so that a change touches only M2 and above; or a route that keeps each net's landings. The
+  `frozen` item counts every new VIA12 as an M1 change, which any reconnection of an M1 pin makes; if the XOR shows M1
+  unchanged, that item is a case for a `tool:` row.
+- Release 1.0 is not made: B1 is not signed off, and `make signoff` has not run from a clean checkout.
+- Mutant survivors of B1's sign-off run, listed as weaknesses of the testbench: the three of A0's run that its draw
+  also took (the counter's clock gate, the pending-allocation table's address bit, the command path's reset), and one
+  more, bit 29 of `time_step` inverted in the limiter's `32'h4000_0000 - time_step`, which the bench does not reach
+  with a timer step that large. No test was added for it.
+
+The XOR check fails A0's GDS with one M1 shape moved (`make xor-bad` on A0, 492 differing shapes), counts a moved M2
+shape on M2 and passes A0 against itself. `make views` built A0's hand-off views (`build/views/eco`) and B1's of build b1-1 (`build/views/b1`);
+`doc/integration.rst` gives the integration notes.
 
 `make signoff` (best with `make -k`) rebuilds both revisions from the sources, runs the own checks, both whole sign-off
-runs and the XOR. From a build folder with its synthesis, run r07 took 2 h 44 min of flow at 10 threads (2 h 1 min of
-it detailed routing), the ECO stage 49 minutes (its sixth attempt, beside a sign-off run) at 10 threads, and the sign-off run of A0 27 minutes at 12 jobs.
+runs (with `--record`) and the XOR. From a build folder with its synthesis, run r07 took 2 h 44 min of flow at 10
+threads (2 h 1 min of it detailed routing), the ECO stage 41 minutes (its seventh attempt) at 10 threads, and the
+sign-off run of A0 37 minutes at 8 jobs. A rebuild of A0 from a clean folder (a fresh clone of commit dc670e3) was
+killed by the system after 1 h 50 min of detailed routing, out of memory beside other runs; up to then its stages
+had run r07's keys and its first three routing passes run r07's marker counts.
 
 ## Layout of the repository
 
