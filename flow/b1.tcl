@@ -1,6 +1,8 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/route_again.tcl
 source [file dirname [info script]]/scratch_wires.tcl
+# B1's steps in the scratch route: new landings inside their pins
+set ::scratch_hook [file join [file dirname [file normalize [info script]]] b1_scratch.tcl]
 read_project_db $::env(ODB)
 set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 if {$routed} {
@@ -124,7 +126,8 @@ proc wires {} {
       while {[$paths getNextShape $shape]} {
         set box [$shape cget -shape]
         if {[$box isVia]} {
-          lappend found "[[$box getTechVia] getName] [$box xMin] [$box yMin]"
+          set point [$shape cget -point]
+          lappend found "[[$box getTechVia] getName] [$point getX] [$point getY]"
         } else {
           lappend found "[[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
         }
@@ -136,6 +139,192 @@ proc wires {} {
 }
 
 set before [snapshot]
+
+# Every via with its bottom on M1, as a dict from "via x y" to the net whose wire holds it, from the routed
+# nets' shapes (wires).
+proc m1_landings {shapes} {
+  set tech [[ord::get_db] getTech]
+  set found [dict create]
+  set bottom [dict create]
+  dict for {net_name items} $shapes {
+    foreach item $items {
+      if {[llength $item] != 3} {
+        continue
+      }
+      set name [lindex $item 0]
+      if {![dict exists $bottom $name]} {
+        set via [$tech findVia $name]
+        dict set bottom $name [expr {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M1"}]
+      }
+      if {[dict get $bottom $name]} {
+        dict set found $item $net_name
+      }
+    }
+  }
+  return $found
+}
+
+# The M1 enclosure of a landing "via x y", as {x0 y0 x1 y1}.
+proc landing_m1 {key} {
+  lassign $key name x y
+  set via [[[ord::get_db] getTech] findVia $name]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M1"} {
+      return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  error "b1: via $name has no M1 shape"
+}
+
+# A pin's M1 shapes in the block's coordinates. The kit's cells stand in rows as R0 or MX.
+proc pin_m1 {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] ox oy
+  set orient [$inst getOrient]
+  set rects {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M1"} {
+        continue
+      }
+      switch $orient {
+        R0 {
+          lappend rects [list [expr {$ox + [$box xMin]}] [expr {$oy + [$box yMin]}] [expr {$ox + [$box xMax]}] [expr {$oy + [$box yMax]}]]
+        }
+        MX {
+          lappend rects [list [expr {$ox + [$box xMin]}] [expr {$oy - [$box yMax]}] [expr {$ox + [$box xMax]}] [expr {$oy - [$box yMin]}]]
+        }
+        MY {
+          lappend rects [list [expr {$ox - [$box xMax]}] [expr {$oy + [$box yMin]}] [expr {$ox - [$box xMin]}] [expr {$oy + [$box yMax]}]]
+        }
+        R180 {
+          lappend rects [list [expr {$ox - [$box xMax]}] [expr {$oy - [$box yMax]}] [expr {$ox - [$box xMin]}] [expr {$oy - [$box yMin]}]]
+        }
+        default {
+          error "b1: [$inst getName] stands as $orient"
+        }
+      }
+    }
+  }
+  return $rects
+}
+
+proc inside {rect rects} {
+  lassign $rect x0 y0 x1 y1
+  foreach other $rects {
+    lassign $other a0 b0 a1 b1
+    if {$x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc overlaps {rect rects} {
+  lassign $rect x0 y0 x1 y1
+  foreach other $rects {
+    lassign $other a0 b0 a1 b1
+    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The cell pin under a landing, among the pins that the net held in A0 (before, the snapshot of A0).
+proc landing_pin {key net_name} {
+  global block
+  set m1 [landing_m1 $key]
+  foreach {inst_name pin} [dict get $::a0_pins $net_name] {
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    if {[overlaps $m1 [pin_m1 $iterm]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A0's M1 drawing stays. A landing that A0 had and B1 no longer has would take its enclosure's part beyond the pin
+# out of M1; so each such enclosure stays as an M1 patch of the net that now holds the pin. A new landing whose
+# enclosure leaves its pin would add M1: these are counted and listed (the via-in-pin range of flow/b1_scratch.tcl
+# should leave none), and the project's XOR judges the drawing.
+proc keep_m1 {landings_before before} {
+  global block
+  set ::a0_pins [dict create]
+  dict for {inst_name cell} $before {
+    dict for {pin net_name} [lindex $cell 4] {
+      if {$net_name ne ""} {
+        dict lappend ::a0_pins $net_name $inst_name $pin
+      }
+    }
+  }
+  set landings_after [m1_landings [wires]]
+  set patches [dict create]
+  set removed 0
+  set unplaced {}
+  dict for {key net_name} $landings_before {
+    if {[dict exists $landings_after $key]} {
+      continue
+    }
+    incr removed
+    set iterm [landing_pin $key $net_name]
+    if {$iterm ne "" && [$iterm getNet] ne "NULL"} {
+      dict lappend patches [[$iterm getNet] getName] [landing_m1 $key]
+      continue
+    }
+    # on no pin of its A0 net: the patch stays with that net, if it still has wires
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "b1: A0's landing $key of $net_name, which B1 no longer uses, lies on no pin and its net has no wires"
+    }
+    dict lappend patches $net_name [landing_m1 $key]
+    lappend unplaced "$key of $net_name"
+  }
+  if {[llength $unplaced]} {
+    puts "b1: [llength $unplaced] of them on no pin of their A0 net, kept on that net: [lrange $unplaced 0 9]"
+  }
+  set encoder [odb::dbWireEncoder]
+  set m1 [[[ord::get_db] getTech] findLayer M1]
+  dict for {net_name rects} $patches {
+    set net [$block findNet $net_name]
+    if {[$net getWire] eq "NULL"} {
+      error "b1: $net_name has no wire for its M1 patches"
+    }
+    $encoder append [$net getWire]
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      $encoder newPath $m1 ROUTED
+      $encoder addPoint $x $y
+      $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+    }
+    $encoder end
+  }
+  puts "b1: $removed of A0's M1 landings no longer used, each kept as an M1 patch on [dict size $patches] nets"
+  set added 0
+  set outside {}
+  set old_m1 [lmap key [dict keys $landings_before] {landing_m1 $key}]
+  dict for {key net_name} $landings_after {
+    if {[dict exists $landings_before $key]} {
+      continue
+    }
+    incr added
+    set m1_rect [landing_m1 $key]
+    set rects {}
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      lappend rects {*}[pin_m1 $iterm]
+    }
+    if {![inside $m1_rect $rects] && ![inside $m1_rect $old_m1]} {
+      lappend outside "$key of $net_name"
+    }
+  }
+  puts "b1: $added new M1 landings, [llength $outside] of them reaching past their pins:\
+    [expr {[llength $outside] ? [lrange $outside 0 9] : "none"}]"
+  return [llength $outside]
+}
 
 # registers by A0 name
 for {set i 0} {$i < 8} {incr i} {
@@ -391,6 +580,7 @@ if {!$dry_run} {
   # session never extracts: each route is extracted on a written copy (extract_written in
   # flow/scratch_wires.tcl), and A0's wires read here compare like with like with B1's at the end.
   set wires_before [wires]
+  set landings_before [m1_landings $wires_before]
   global_route -start_incremental
 }
 
@@ -615,6 +805,8 @@ while {[llength [set misses [hold_misses]]]} {
   lappend changed_nets {*}$touched
   route_changed $touched
 }
+
+keep_m1 $landings_before $before
 
 # The router may rip up and route again nets that B1 did not change, clock nets among them.
 set others {}

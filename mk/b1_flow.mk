@@ -1,6 +1,6 @@
 # metal-only revision B1 as a flow variant of its own
 B1_RESULTS = $(WORK)/results/asap7/ganga_cce/b1
-B1_KEY := $(subst /,-,$(notdir $(A0_STAMP)))-$(call hash,flow/b1.tcl $(SCRATCH_ROUTE) flow/corners.tcl)
+B1_KEY := $(subst /,-,$(notdir $(A0_STAMP)))-$(call hash,flow/b1.tcl flow/b1_scratch.tcl $(SCRATCH_ROUTE) flow/corners.tcl)
 B1_INPUTS = ODB=$(A0_RESULTS)/6_final.odb SDC=$(WORK)/flow.sdc SPEF=$(A0_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES)
 
 .PHONY: b1 b1-dry-run b1-dry-run-bad
