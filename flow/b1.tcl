@@ -757,6 +757,40 @@ if {$dry_run} {
 # neighbours' nets again did not converge within an hour. Clock nets are held in every session, also where their
 # M1 or M2 wires cross a reconnected spare: the clock tree stays as A0 built it, wires included (a trial on
 # run r07's sixth ECO database routed four clock nets again as such crossing nets).
+# The signal nets that the markers of the last scratch session name (the router's report and the newest check
+# report), by their names in the database, which keep the reports' escapes.
+proc marker_nets {work} {
+  global block
+  set reports [list $::env(DRC_REPORT)]
+  set checks [lsearch -all -inline -regexp [glob -nocomplain $work/b1_check_*.rpt] {/b1_check_[0-9]+\.rpt$}]
+  if {[llength $checks]} {
+    lappend reports [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $checks] end]
+  }
+  set names {}
+  foreach report $reports {
+    if {![file exists $report]} {
+      continue
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
+          || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      if {[$net getName] ni $names} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
 proc route_changed {nets} {
   global block rewired
   set nets [lsort -unique $nets]
@@ -770,7 +804,29 @@ proc route_changed {nets} {
   }
   puts "b1: wires of $destroyed nets removed, [llength $nets] nets to route"
   global_route -end_incremental
-  set markers [route_in_scratch b1 $nets [dict keys $rewired] [file dirname $::env(DRC_REPORT)] 1]
+  set work [file dirname $::env(DRC_REPORT)]
+  set markers [route_in_scratch b1 $nets [dict keys $rewired] $work 1]
+  # The scratch route opens the nets that a marker names by the report's name with its escapes taken out, and so
+  # never finds a net whose name holds brackets, which the database keeps escaped (cp_mac\[15\]): on the trial of
+  # run r09 two such held nets kept 12 markers against a rerouted net through two sessions. Such nets are opened
+  # here, with the nets of the last session, at most twice.
+  for {set round 1} {$markers && $round <= 2} {incr round} {
+    set stream [open $work/b1_changed.txt]
+    set last [split [string trim [read $stream]] "\n"]
+    close $stream
+    set extra {}
+    foreach name [marker_nets $work] {
+      if {$name ni $last && $name ni $extra} {
+        lappend extra $name
+      }
+    }
+    if {![llength $extra]} {
+      break
+    }
+    puts "b1: the markers name [llength $extra] nets that the scratch route did not open: [lrange $extra 0 9];\
+      routed again with the [llength $last] nets of its last session"
+    set markers [route_in_scratch b1 [concat $last $extra] {} $work 1]
+  }
   puts "b1: detailed route left $markers markers"
   file delete $::env(ROUTE_SPEF)
   extract_written b1 $::env(ROUTE_SPEF)
