@@ -369,8 +369,9 @@ How B1 is applied to A0:
    cell is added, removed, moved or resized and that no pin moved but those of the change.
 2. It removes the wires of the changed nets and routes them on M2 to M7 in a scratch session, with every other net,
    every clock net among them, held as fixed wiring; nets whose M1 or M2 wires cross a reconnected spare are routed
-   again with them. The router's checker reads the written-back database, and nets that a marker names are routed
-   again in a further session. The result is extracted on a written copy and the changed paths are timed at SS and FF;
+   again with them. New VIA12s land only inside their pins (M1 is the router's via-in-pin layer), and each A0 landing
+   that the new route no longer uses stays as an M1 patch, so that M1 keeps A0's drawing. The router's checker reads
+   the written-back database, and nets that a marker names are routed again in a further session. The result is extracted on a written copy and the changed paths are timed at SS and FF;
    the script stops if a path misses, if a clock net's wires changed or if an antenna rule breaks.
 3. The flow's final report and GDS step then finish the variant ``b1`` as they finish A0: fill stays as in A0.
 4. ``make signoff-b1`` signs B1 off with ``signoff/ganga_cce_b1.toml``, which includes the same locked limits and

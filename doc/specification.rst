@@ -1008,7 +1008,11 @@ of the gate tables, removes the wires of every net that it changes and routes th
 runs in a scratch session read from the libraries' LEF and the changed design's DEF, with every other routed net held
 as fixed special wiring, so that the router touches no other net; nets whose M1 or M2 wires cross a cell of a changed
 net are routed again with the changed nets, since they can take a pin's every access. The routed nets' wires are then
-written back into the database read from A0. A route in the session of A0's database stopped with DRT-1231 on a pin of
+written back into the database read from A0. M1 stays as A0 drew it: the router's pin access and detailed route take
+M1 as their via-in-pin layer, so that a new VIA12 lands only where its M1 enclosure (18 x 22 nm) lies wholly inside
+its pin, and each of A0's VIA12 landings that the new route no longer uses stays as an M1 patch of the net that now
+holds its pin, so that the part of its enclosure beyond the pin stays too. The script counts new landings that reach
+past their pins, and the XOR judges the drawing. A route in the session of A0's database stopped with DRT-1231 on a pin of
 an untouched neighbour, and with the nets held there the router crashed when it wrote its access points; the scratch
 session reads no stored access points. It runs no antenna diode insertion, no ``repair_design`` or
 ``repair_timing``, no detailed placement and no filler insertion, since each of these adds, moves or resizes cells. An

@@ -130,3 +130,14 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,307 (patched RTL)
      - n/a
      - r08-b1-on-a0
+   * - r09
+     - 595caba (flow and ECO stage from an empty build folder, A0)
+     - GDS of the flow variant ``eco`` (A0), whole sign-off
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off
+     - 65,456
+     - 8,770 with scan
+     - r09-clean-rebuild

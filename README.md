@@ -12,11 +12,13 @@ eligible. It is one flat ASAP7 block, `ganga_cce`, at 1.2 GHz with 23 fakeram ma
 
 Figures come from run r07 (`runs/r07-closure-eco.rst`): RTL at commit a856a2a, flow at commit 1dfb5f3 to the base
 database, then the ECO stage (`make eco`, flow variant `eco`) of commit 6b83a49 on it, its seventh attempt, which is
-A0 (`A0_VARIANT=eco`). Sign-off figures are those of the whole sign-off run of that database (sign-off 1.6d,
-`-j 8 --record`, see the run record), recorded in `runs/signoff.csv`, on the extracted layout with propagated clocks,
-the worst over both modes, with the feed points of the committed `signoff/power_sources.toml` (unchanged since run
-r06). The project's own checks ran on the same database. The column "r07 base" gives the base database's figures
-before the ECO stage, for comparison.
+A0 (`A0_VARIANT=eco`). Run r09 (`runs/r09-clean-rebuild.rst`) rebuilt A0 by `make a0` from an empty build folder at
+commit 595caba, whose flow and ECO files are those of commit 4151cec, and its whole sign-off run wrote
+`runs/signoff.csv` unchanged to the last digit: every figure below holds for both. Sign-off figures are those of the
+whole sign-off run of that database (sign-off 1.6d, `--record`, see the run records), on the extracted layout with
+propagated clocks, the worst over both modes, with the feed points of the committed `signoff/power_sources.toml`
+(unchanged since run r06). The project's own checks ran on the same database in both runs. The column "r07 base"
+gives the base database's figures before the ECO stage, for comparison.
 
 | Target | Limit | Measured (A0, r07 with ECO) | r07 base | From |
 |---|---|---|---|---|
@@ -51,7 +53,9 @@ before the ECO stage, for comparison.
 
 A0 is not signed off. The whole sign-off run of A0 (the ECO stage's seventh attempt) ended SIGNOFF OPEN: 27 checks
 passed, among them slack, electrical, clocks, routing, parasitics, lvs, drc, gatesim, mutants and rtl; open is only
-`ir`, the `tool:` row of `signoff/pending` (see Open in A0). Every own check passes on it.
+`ir`, the `tool:` row of `signoff/pending` (see Open in A0). Every own check passes on it. Run r09 rebuilt the same
+database from an empty build folder (`make a0`, 2 h 53 min at 10 threads) with the ECO stage's files as they now
+stand, and its sign-off run and own checks gave the same verdict and the same figures.
 
 A0 is the ECO stage's database on run r07's base (`A0_VARIANT=eco`, the default). The stage repairs by threshold
 flavour first (`flow/vt_swap.tcl`): an LVT cell and its SLVT twin share outline and pins, so a swap needs no routing
@@ -92,12 +96,11 @@ Open in A0:
   leaves out within 45 nm of such a line, at the risk of missing a true marker there. It also missed the marker that
   sign-off found on the sixth attempt, so it is not the same check as sign-off's; sign-off's routing check judges the
   result.
-- A rebuild of A0 by `make signoff` from a clean build folder has not yet been shown to give the same database (one
-  attempt was killed out of memory, below).
-- The ECO stage's files changed after commit 6b83a49 without a change in what they do for A0: the scratch route's
-  hook and clock holding, which only B1 sets (commits df1b9fd, 5e22019), one DEF reader and one output-slack procedure
-  (commit 08f4403). Its key changed with them, so `make a0` at a later commit runs the stage again; that run has not
-  been made, and the shared procedures were run only alone on A0's database.
+- The scratch route's check looks up the nets that its markers name with the report's escapes taken out, so it never
+  opens a net whose name holds brackets, which the database keeps escaped. On A0 the one marker of the ECO stage's
+  check names such a net (`u_limiter/bank_read_data\[102\]`, an end-of-line keep-out on M6 that sign-off's routing
+  check does not find), and it was left. The shared procedure is kept as it is, since a fix would change A0; B1's
+  script opens such nets itself.
 - Mutant survivors of the sign-off runs, listed as weaknesses of the testbench: the clock inverted at the gate of
   a counter (`u_regs.g_counter[6]`), which shows only when a read takes its response in the cycle of a count; a
   constant address bit of the lookup's pending-allocation table, not reached by bursts of new keys in one set; a
@@ -145,7 +148,14 @@ Open in B1:
   inside the pin, so that a change touches only M2 and above; or a route that keeps each net's landings. The
   `frozen` item counts every new VIA12 as an M1 change, which any reconnection of an M1 pin makes; if the XOR shows M1
   unchanged, that item is a case for a `tool:` row.
-- Release 1.0 is not made: B1 is not signed off, and `make signoff` has not run from a clean checkout.
+- The change script now keeps A0's M1 (commits 99b4d0e and f88f27d): new VIA12s land only inside their pins (M1 is
+  the router's via-in-pin layer in B1's scratch route, `flow/b1_scratch.tcl`), each A0 landing that the new route no
+  longer uses stays as an M1 patch, and nets with bracketed names that the route's markers name are routed again. At
+  this commit its build on A0 (run r09) has not finished, so the figures above are still build b1-1's. Its trial on
+  run r09's base database showed the route with via-in-pin leaving 12 end-of-line markers on M2 after its first
+  session, all against one rerouted net and two held nets with bracketed names, which the scratch route never opened.
+- Release 1.0 is not made: B1 is not signed off, and A0 carries the `ir` `tool:` row, so `signoff run --release`,
+  which allows nothing open, cannot pass.
 - Mutant survivors of B1's sign-off run, listed as weaknesses of the testbench: the three of A0's run that its draw
   also took (the counter's clock gate, the pending-allocation table's address bit, the command path's reset), and one
   more, bit 29 of `time_step` inverted in the limiter's `32'h4000_0000 - time_step`, which the bench does not reach
@@ -156,11 +166,9 @@ shape on M2 and passes A0 against itself. `make views` built A0's hand-off views
 `doc/integration.rst` gives the integration notes.
 
 `make signoff` (best with `make -k`) rebuilds both revisions from the sources, runs the own checks, both whole sign-off
-runs (with `--record`) and the XOR. From a build folder with its synthesis, run r07 took 2 h 44 min of flow at 10
-threads (2 h 1 min of it detailed routing), the ECO stage 41 minutes (its seventh attempt) at 10 threads, and the
-sign-off run of A0 37 minutes at 8 jobs. A rebuild of A0 from a clean folder (a fresh clone of commit dc670e3) was
-killed by the system after 1 h 50 min of detailed routing, out of memory beside other runs; up to then its stages
-had run r07's keys and its first three routing passes run r07's marker counts.
+runs (with `--record`) and the XOR. From an empty build folder, run r09 took 2 h 53 min for `make a0` at 10 threads
+(1 h 39 min of it detailed routing, at a peak of 30.0 GB, so nothing heavy may run beside it on a 48 GB machine; the
+ECO stage 37 minutes), 32 minutes for A0's sign-off run at 8 jobs and 20 minutes for the own checks beside it.
 
 ## Layout of the repository
 
