@@ -231,8 +231,10 @@ sign-off and the XOR*, on its build b1-1; B1 is not signed off, since its XOR sh
        ``signoff/ganga_cce_b1.toml`` with a ``[frozen]`` table from A0's final database, and the patched testbench's
        runs. The script runs no diode insertion, ``repair_design``, ``repair_timing``, detailed placement or filler
        insertion, and removes an antenna violation only by a change of layer.
-     - the XOR run, sign-off on B1 and the patched testbench (run r08). The XOR of b1-1 fails on M1: the router lands
-       VIA12s past the ends of pins, so B1 is not signed off
+     - the XOR run, sign-off on B1 and the patched testbench (runs r08 and r09). The XOR of b1-1 fails on M1 in 149
+       pieces: the router lands VIA12s past the ends of pins. b1-4 (run r09), with new landings held inside their pins
+       and A0's unused landings kept as M1 patches, fails it in 27, all at pins' side ends where the router's
+       via-in-pin test does not look; so B1 is not signed off
    * - R23
      - ``ID`` reads 0x4343_4501 in both revisions, so software cannot tell B1 from A0.
      - low

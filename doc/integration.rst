@@ -378,12 +378,12 @@ How B1 is applied to A0:
    freezes placement, base layers, clock tree, pins, pin order and outline from A0's final database; ``make xor``
    compares B1's GDS with A0's layer by layer and fails on any difference in the device layers, the contacts or M1.
 
-On A0 (run r08, build b1-1, commit df1b9fd) the change took ``spare_flop_30`` for the flag, routed 52 changed and 45
-crossing nets in one session and 2 nets in a second, changed no clock net, and left every changed path met at SS and
-FF without a hold buffer; the index loop keeps 199.5 ps of setup slack at SS. The table of the changed paths is in the
+On A0 (run r09, build b1-4, commit f88f27d) the change took ``spare_flop_30`` for the flag, routed 52 changed and 45
+crossing nets in four sessions, changed no clock net, and left every changed path met at SS and FF without a hold
+buffer; the index loop keeps 199.3 ps of setup slack at SS. The table of the changed paths is in the
 *Ganga-CCE specification*, section *B1 revision*.
 
-B1 is not signed off, and its views are those of build b1-1, for trial integration only: B1's XOR against A0 shows M1
-changed in 149 pieces of VIA12 landings, each up to 18 x 11 nm at the end of a pin, so as built it is not a
-metal-only change of A0's M1. Devices and contacts are unchanged. The run record of run r08 gives the cause and the
-open work.
+B1 is not signed off, and its views are those of build b1-4 (run r09), for trial integration only: B1's XOR against A0
+shows M1 changed in 27 pieces of VIA12 landings, each 11 nm past the end of a pin's horizontal bar near the cell's
+side, so as built it is not a metal-only change of A0's M1. Devices and contacts are unchanged. The run records of
+runs r08 and r09 give the cause and the open work.

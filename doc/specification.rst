@@ -929,7 +929,7 @@ status register's cluster. A budgeted buffer is connected only where the script'
 of S10 from ``rst_n_sync``, at the input of S9 from ``~stage_drop_pulse`` or between S11 and S12. The script stops with
 an error if a path still misses with its budget used. The other paths pass at least five gates, start and end on F1, or
 are longer than the A0 path that they replace. The change script measures the B1 figures of this table on B1's own
-extraction; those below are from its run on A0 (run r08, build b1-1, commit df1b9fd), which needed none of the
+extraction; those below are from its run on A0 (run r09, build b1-4, commit f88f27d), which needed none of the
 budgeted hold buffers.
 
 .. list-table::
@@ -943,43 +943,43 @@ budgeted hold buffers.
    * - index loop, the D7 and D8 index registers to themselves
      - none added
      - none
-     - at least 60 ps; B1 199.5 ps (A0 197.3 ps, ``make timing-final``)
-     - 19.6 ps
+     - at least 60 ps; B1 199.3 ps (A0 197.3 ps, ``make timing-final``)
+     - 19.5 ps
    * - ``feedback_d6_cut`` to ``feedback_d7_cut``
      - at most 3 (C1, C2, and C3 or an ``AND2x2``), at least 1 (an ``AND2x2``)
      - none
-     - 515.2 ps
-     - 52.9 ps
+     - 513.6 ps
+     - 52.8 ps
    * - command register to the flag
      - at most 8 (S1, S3, S4, S5, S7, S8, S9, S10), at least 5 (S6 to S10)
      - none
-     - 315.2 ps
-     - 86.5 ps
+     - 308.9 ps
+     - 88.9 ps
    * - ``stage_drop_pulse`` to the flag
      - 2 (S9, S10)
      - 2
-     - 566.7 ps
-     - 54.4 ps
+     - 568.4 ps
+     - 53.7 ps
    * - ``rst_n_sync`` to the flag
      - 1 (S10)
      - 2
-     - 423.6 ps
-     - 144.2 ps
+     - 422.6 ps
+     - 144.7 ps
    * - flag to itself
      - 3 (S8, S9, S10)
      - none
-     - 521.9 ps
-     - 103.6 ps
+     - 519.7 ps
+     - 104.9 ps
    * - command register to ``response_read_data[2]``
      - 6 (S1, S3, S4, S5, S11, S12)
      - none
-     - 127.7 ps
-     - 58.2 ps
+     - 128.3 ps
+     - 60.3 ps
    * - flag to ``response_read_data[2]``
      - 2 (S11, S12)
      - 1
-     - 530.9 ps
-     - 61.9 ps
+     - 528.9 ps
+     - 62.7 ps
 
 Gate count
 ~~~~~~~~~~
@@ -1023,8 +1023,11 @@ the clock arrivals that it read, so that its choices can be checked before any w
 B1 is accepted by these runs. Run r08 made each of them on build b1-1 (*B1 on A0: the change script, its sign-off and
 the XOR*): the patched testbench and every sign-off check but ``frozen`` and ``ir`` pass, and the XOR fails on M1, so
 B1 is not accepted. The router lands VIA12s past the ends of M1 pins, and it chooses new access points on every net
-that it routes again, so M1 changed in 149 small pieces. A change that leaves M1 as it is needs every landing inside
-its pin, which the router could not be held to (build b1-3), or the spares' pins brought up to M2 in A0 already.
+that it routes again, so M1 changed in 149 small pieces. Run r09 (*Clean rebuild of A0, and B1 with its landings
+kept*) made them on build b1-4, whose route holds new landings inside their pins and keeps A0's unused landings: the
+XOR fails on M1 in 27 pieces, each a VIA12 at the end of a pin's short horizontal bar near the cell's side, where the
+router's via-in-pin test measures only the horizontal overreach. Moving each such via along its M2 track onto the
+pin's vertical bar cleared 26 of them in a trial on b1-4's database; the last needs another track.
 
 .. list-table::
    :header-rows: 1

@@ -141,3 +141,14 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,456
      - 8,770 with scan
      - r09-clean-rebuild
+   * - r09 B1
+     - f88f27d (B1 change script on r09's A0, build b1-4)
+     - B1 database, GDS, whole sign-off of B1, XOR against A0
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off; XOR: M1 changed in 27 pieces
+     - 65,307 (patched RTL)
+     - n/a
+     - r09-clean-rebuild

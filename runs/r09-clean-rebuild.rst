@@ -107,3 +107,68 @@ looks a net up by the report's name with the escapes taken out, while the databa
 their names are never routed again. The second session (2 nets) ended at 8 markers. The trial was then stopped by a
 process match meant for the B1 build of the same script, so its later steps did not run. Commit f88f27d lets the
 script open such nets itself.
+
+Build b1-4 (``make b1`` at commit f88f27d, 10 threads, 68 minutes, on run r09's A0): the same spares and gates as
+b1-1 (F1 is ``spare_flop_30``), 52 changed and 45 crossing nets. The scratch route went as the trial did through three
+sessions (12, then 8, then 5 markers, each session naming one or two nets); the script then found ``cp_mac\[15\]`` and
+``cp_mac\[21\]`` named by the markers and not opened, and routed them with the last session's net: no marker from the
+router and none from the check of the written-back database. No clock net changed, no hold buffer went in, and every
+changed path met:
+
+.. code-block:: text
+
+   path                                            setup at SS     hold at FF
+   index loop                                         199.3 ps        19.5 ps
+   feedback_d6_cut to feedback_d7_cut                 513.6 ps        52.8 ps
+   command register to the flag                       308.9 ps        88.9 ps
+   stage_drop_pulse to the flag                       568.4 ps        53.7 ps
+   rst_n_sync to the flag                             422.6 ps       144.7 ps
+   flag to itself                                     519.7 ps       104.9 ps
+   command register to response_read_data[2]          128.3 ps        60.3 ps
+   flag to response_read_data[2]                      528.9 ps        62.7 ps
+
+Landings: 381 of A0's VIA12 landings were no longer used and stay as M1 patches on 81 nets; of 402 new landings, 27
+reach past their pins by the script's count.
+
+Sign-off of b1-4: ``signoff run signoff/ganga_cce_b1.toml -D a0=eco -j 10 --record --out build/signoff-b1`` (``make
+signoff-b1``, with the patched RTL's synthesis), 27 minutes beside the XOR runs: SIGNOFF OPEN, 27 checks passed; its
+figures are B1's rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  frozen       layer/M1: 90 changes, each a new VIA12 on a net (b1_address_5_4_clear at 173.421 25.425, ...)
+   OPEN  ir           drop/VSS: 2.0644 % (tool: row, as A0)
+   PASS  lock, placement, size, design, structure, grid, equiv, parasitics, electrical, slack, crossings, corners,
+         lvs, bench, coverage, macros, constrained, exceptions, clocks, sdc, gatesim, power, routing, drc, mutants,
+         rtl, goals
+   figures: setup +14.0 ps (func, SS); hold +5.9 ps (FF); power 219.4 mW; 555,872 um of wire; 65,307 cells
+            synthesized from the patched RTL; mutants 26 of 30, 19 of 20 in control
+
+The other 11 items of ``frozen`` pass (placement, base layers, clock tree, pins, pin order, outline, and the layers V0,
+V7, M8, V8 and M9), and no cell was added, removed, moved or resized (``goals``). The mutants that survived are, of 30,
+the counter's clock gate, the pending-allocation table's address bit, the timer shifter's term above 23 and bit 29 of
+``time_step`` in ``32'h4000_0000 - time_step``, and, of the 20 in control, the command path's reset.
+
+XOR of b1-4 against A0 (``make xor``, 9 minutes): XOR FAIL on M1 drawing (19/0) with 27 differing shapes, exactly the
+27 landings that the script counted; no device or contact layer differs, so the patches of the unused landings left no
+difference. M2 differs in 1,625 shapes, V1 in 716, V2 in 2,788, M3 in 1,785 and V3 in 1,034. Each of the 27 is a
+VIA12 whose M1 enclosure, 22 nm tall, sits on the end of an 18 nm horizontal bar of its pin, 11 nm past it, within
+54 nm (three M1 widths) of the cell's left or right side: there the router's via-in-pin test (``FlexPA::viaMaxExt``)
+measures only the horizontal overreach, so such an access point passes. On the kit's C- and L-shaped pins a VIA12 fits
+only on the vertical bar. 7 of the 27 are on new B1 nets, 6 on spare tie nets and 14 on other nets that the script
+routed again.
+
+Trial of a correction on b1-4's database (by hand, not part of the flow): each of the 27 vias moved along its M2 track
+onto the pin's vertical bar, where the enclosure lies inside the pin, with an M2 segment from the old place to the new.
+26 could move, by 18 nm or less; the landing of ``u_limiter/_11169_`` at the lower end of an ``AOI221x1`` output lies
+on the one M2 track that meets the pin only at its horizontal bar, and needs another track.
+The router's checker (``flow/check_route.tcl``) on the corrected copy, over the 8 windows of 40 um that the 25 moved
+nets cross, found 8 markers at 3 of the moved vias: end-of-line keep-out and metal spacing on M2 between
+``u_limiter/u_crossbar/_1732_`` and ``u_limiter/_03515_``, corner spacing between ``b1_cut_below_32`` and
+``u_limiter/u_crossbar/_3031_``, and end-of-line keep-out between ``b1_status_clear`` and ``b1_address_5_4_clear``. So
+23 of the 27 moves hold as they are; the other 4 landings need their nets routed again with the pins' side ends
+closed to the router. The correction is not a stage of the flow yet, and its database was not streamed or XORed.
+
+``make xor-bad`` on run r09's A0: A0 with one M1 shape moved fails with 492 differing M1 shapes, A0 with one M2 shape
+moved passes and counts 2 on M2, and A0 against itself passes with no difference on any layer, as in run r07. B1's
+views (``make views-files VARIANT=b1``) were written from b1-4.

@@ -29,11 +29,11 @@ ganga_cce_b1,descriptor_throughput_per_kcycle,1000
 ganga_cce_b1,die_area_um2,32123.1
 ganga_cce_b1,excepted_endpoints,356
 ganga_cce_b1,exceptions,16
-ganga_cce_b1,hold_slack_ns,0.005875
+ganga_cce_b1,hold_slack_ns,0.005894
 ganga_cce_b1,max_delays_ns,0.833
 ganga_cce_b1,period_ns,0.833
-ganga_cce_b1,power_mw,219.396
-ganga_cce_b1,setup_slack_ns,0.014317
+ganga_cce_b1,power_mw,219.395
+ganga_cce_b1,setup_slack_ns,0.014043
 ganga_cce_b1,synth_cells,65307
 ganga_cce_b1,timed_endpoints,44118
-ganga_cce_b1,wire_length_um,555849
+ganga_cce_b1,wire_length_um,555872

@@ -108,67 +108,69 @@ Open in A0:
   value; and the command path's reset, not reached by a core reset at each of 24 offsets after a register write.
 
 B1, the metal-only revision from spare cells, is built from A0 by its change script and judged, but it is not signed
-off: as built it changes M1 (run r08, `runs/r08-b1-on-a0.rst`). Its plan is in the specification (*B1 revision*) and
-the interface (*Revisions A0 and B1*), and a fresh review of it gave design review rows R16 to R25, each fixed in the
-plan. `eco/b1` holds the RTL, model and testbench changes. The patched testbench passes 16 of 16 runs on the patched
-RTL and fails its 21 new cases on A0's RTL (`make b1-bench-a0`). `flow/b1.tcl` takes the 8 gates of the cut limit and
-the 12 gates and spare flop of the drop flag from the nearest free spares, checks that no cell is added, removed,
-moved or resized, routes the changed nets on M2 to M7 in a scratch session in which every other net, every clock net
-among them, is held as fixed wiring with its patches, extracts a written copy and times the changed paths.
+off: as built it changes M1 in 27 small pieces (run r09, `runs/r09-clean-rebuild.rst`; run r08,
+`runs/r08-b1-on-a0.rst`, for the builds before). Its plan is in the specification (*B1 revision*) and the interface
+(*Revisions A0 and B1*), and a fresh review of it gave design review rows R16 to R25, each fixed in the plan. `eco/b1`
+holds the RTL, model and testbench changes. The patched testbench passes 16 of 16 runs on the patched RTL and fails
+its 21 new cases on A0's RTL (`make b1-bench-a0`). `flow/b1.tcl` takes the 8 gates of the cut limit and the 12 gates
+and spare flop of the drop flag from the nearest free spares, checks that no cell is added, removed, moved or resized,
+routes the changed nets on M2 to M7 in a scratch session in which every other net, every clock net among them, is held
+as fixed wiring with its patches, extracts a written copy and times the changed paths. To keep A0's M1, the route
+takes M1 as the router's via-in-pin layer (`flow/b1_scratch.tcl`), so that new VIA12s land inside their pins, and each
+A0 landing that the new route no longer uses stays as an M1 patch.
 
-On A0 (build b1-1, commit df1b9fd, by hand on copies of A0's files, 60 minutes at 4 threads) every changed path met
-at SS and FF without a hold buffer, and the index loop keeps 199.5 ps of setup slack at SS. Sign-off of B1
-(`signoff/ganga_cce_b1.toml`, `--record`, SIGNOFF OPEN, 27 checks passed, figures in `runs/signoff.csv`) proves the
-B1 netlist equal to the patched RTL (`equiv`, `rtl`), and passes the patched testbench, slack (setup +14.3 ps, hold
-+5.9 ps), electrical, clocks, routing, lvs and drc; open are `ir`, A0's `tool:` row, and `frozen` on M1, a new row. The project's XOR (`scripts/xor_gds.py`) finds no device or contact layer changed and M1 changed in 149 pieces:
-the router lands VIA12s past the ends of pins (up to 18 x 11 nm) and picks new access points on every net that it
-routes again. A build that obstructed the strips around the pins (b1-3, commit 05213ee) left 114 markers where the
-router found no access inside a pin, and was set aside. Both are rows of `signoff/pending` (see Open in B1).
+On A0 (build b1-4, `make b1` at commit f88f27d, 68 minutes at 10 threads) every changed path met at SS and FF without
+a hold buffer, the index loop keeps 199.3 ps of setup slack at SS, and the route left no marker. Sign-off of B1
+(`signoff/ganga_cce_b1.toml`, `--record`, SIGNOFF OPEN, 27 checks passed, figures in `runs/signoff.csv`) proves the B1 netlist equal
+to the patched RTL (`equiv`, `rtl`), and passes the patched testbench, slack (setup +14.0 ps, hold
++5.9 ps), electrical, clocks, routing, lvs and drc; open are `ir`, A0's `tool:` row, and `frozen` on M1. The
+project's XOR (`scripts/xor_gds.py`) finds no device or contact layer changed and M1 changed in 27 pieces (149 in
+build b1-1): the unused A0 landings kept as patches left no difference, and every piece is a new VIA12 on the end of a
+pin's short horizontal bar near the cell's side, where the router's via-in-pin test measures only the horizontal
+overreach.
 
-| Target | Limit | B1 (run r08, build b1-1) | From |
+| Target | Limit | B1 (run r09, build b1-4) | From |
 |---|---|---|---|
-| Core clock | 1.2 GHz (0.833 ns) | setup +14.3 ps at SS, +108.8 ps at TT | sign-off `slack` |
-| Scan shift clock | 100 MHz | setup +573.1 ps at SS | sign-off `slack` |
-| Index loop slack | at least 60 ps at SS | 199.5 ps | the change script's timing report |
+| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | sign-off `slack` |
+| Index loop slack | at least 60 ps at SS | 199.3 ps | the change script's timing report |
 | Hold | no negative slack | +5.9 ps at FF | sign-off `slack` |
 | Gates per change | at most 30 | 8 (cut limit), 13 (flag), no hold buffer | the change script |
 | Cells added, removed, moved, resized | none | none | sign-off `goals`, `frozen` |
 | Equivalence | B1 netlist equal to the patched RTL | proved | sign-off `equiv`, `rtl` |
 | Patched testbench | every run passes | 16 of 16 | sign-off `bench` |
-| Coverage, mutants | as A0 | 99.2% lines, 98.6% branches; 26 of 30, 19 of 20 in control | sign-off `coverage`, `mutants` |
-| Clock slew, skew | as A0 | 47.4 ps at TT; skew 43.6 ps, port skew 15.8 ps | sign-off `clocks` |
+| Mutants | as A0 | 26 of 30, 19 of 20 in control | sign-off `mutants` |
 | Devices, contacts | unchanged from A0 | unchanged | `make xor` |
-| M1 | unchanged from A0 | 149 pieces changed (pending) | `make xor`, sign-off `frozen` |
+| M1 | unchanged from A0 | 27 pieces changed (pending) | `make xor`, sign-off `frozen` |
 | Static IR drop | 2% per rail | VSS 2.06% (pending, `tool:`), as A0 | sign-off `ir` |
 | Power | | 219.4 mW | sign-off `power` |
 
 Open in B1:
 
-- M1: the XOR must show M1 unchanged. The likely fix lies in A0: bring every spare pin up to M2 by a VIA12 that lies
-  inside the pin, so that a change touches only M2 and above; or a route that keeps each net's landings. The
-  `frozen` item counts every new VIA12 as an M1 change, which any reconnection of an M1 pin makes; if the XOR shows M1
-  unchanged, that item is a case for a `tool:` row.
-- The change script now keeps A0's M1 (commits 99b4d0e and f88f27d): new VIA12s land only inside their pins (M1 is
-  the router's via-in-pin layer in B1's scratch route, `flow/b1_scratch.tcl`), each A0 landing that the new route no
-  longer uses stays as an M1 patch, and nets with bracketed names that the route's markers name are routed again. At
-  this commit its build on A0 (run r09) has not finished, so the figures above are still build b1-1's. Its trial on
-  run r09's base database showed the route with via-in-pin leaving 12 end-of-line markers on M2 after its first
-  session, all against one rerouted net and two held nets with bracketed names, which the scratch route never opened.
+- M1: the XOR must show M1 unchanged; 27 new landings reach 11 nm past a pin. A trial on b1-4's database moved each
+  such via along its M2 track onto the pin's vertical bar, with an M2 segment from the old place: 26 could move (by 18
+  nm or less), and the landing of `u_limiter/_11169_`, on the one track that meets its `AOI221x1` output only at the
+  horizontal bar, needs another track. The router's checker on the corrected copy found 8 markers at 3 of the moved
+  vias (end-of-line keep-out, spacing and corner spacing on M2 against a neighbour), so 23 of the 27 moves hold as
+  they are and the other 4 landings need those nets routed again with the pins' side ends closed. That correction is
+  not yet a stage of the flow. The `frozen` item counts every new VIA12 as an M1 change (90 nets in b1-4), which any
+  reconnection of an M1 pin makes; once the XOR shows M1 unchanged, that item is a case for a `tool:` row.
 - Release 1.0 is not made: B1 is not signed off, and A0 carries the `ir` `tool:` row, so `signoff run --release`,
   which allows nothing open, cannot pass.
-- Mutant survivors of B1's sign-off run, listed as weaknesses of the testbench: the three of A0's run that its draw
-  also took (the counter's clock gate, the pending-allocation table's address bit, the command path's reset), and one
-  more, bit 29 of `time_step` inverted in the limiter's `32'h4000_0000 - time_step`, which the bench does not reach
-  with a timer step that large. No test was added for it.
+- Mutant survivors of B1's sign-off run (run r09), listed as weaknesses of the testbench: the counter's clock gate,
+  the pending-allocation table's address bit and the timer shifter's term above 23, as in A0's run; bit 29 of
+  `time_step` inverted in the limiter's `32'h4000_0000 - time_step`, which the bench does not reach with a timer step
+  that large; and in control the command path's reset. No test was added for them.
 
 The XOR check fails A0's GDS with one M1 shape moved (`make xor-bad` on A0, 492 differing shapes), counts a moved M2
-shape on M2 and passes A0 against itself. `make views` built A0's hand-off views (`build/views/eco`) and B1's of build b1-1 (`build/views/b1`);
+shape on M2 and passes A0 against itself. `make views` built A0's hand-off views (`build/views/eco`, run r09) and B1's of build b1-4 (`build/views/b1`);
 `doc/integration.rst` gives the integration notes.
 
 `make signoff` (best with `make -k`) rebuilds both revisions from the sources, runs the own checks, both whole sign-off
 runs (with `--record`) and the XOR. From an empty build folder, run r09 took 2 h 53 min for `make a0` at 10 threads
 (1 h 39 min of it detailed routing, at a peak of 30.0 GB, so nothing heavy may run beside it on a 48 GB machine; the
-ECO stage 37 minutes), 32 minutes for A0's sign-off run at 8 jobs and 20 minutes for the own checks beside it.
+ECO stage 37 minutes), 32 minutes for A0's sign-off run at 8 jobs and 20 minutes for the own checks beside it; then
+68 minutes for `make b1` at 10 threads, 27 minutes for B1's sign-off run at 10 jobs, 9 minutes for `make xor` and 14
+for `make xor-bad`. Those parts ran as separate `make` targets of `make signoff`, not as one `make signoff` command.
 
 ## Layout of the repository
 
