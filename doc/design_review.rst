@@ -161,7 +161,9 @@ B1 revision
 The plan of the B1 revision was reviewed in the same way, by a reviewer given only the requirements and that plan. No
 case gave a wrong result. The faults below are fixed in the specification (*B1 revision*) and the interface
 specification (*Revisions A0 and B1*). The runs that cover them are those of run r08, *B1 on A0: the change script, its
-sign-off and the XOR*, on its build b1-1; B1 is not signed off, since its XOR shows M1 changed (row R22).
+sign-off and the XOR*, on its build b1-1, and of run r09, *Clean rebuild of A0, and B1 with its landings kept*, on its
+build b1-4, which repeated each of them with the same outcome; B1 is not signed off, since its XOR shows M1 changed
+(row R22).
 
 .. list-table::
    :header-rows: 1

@@ -356,9 +356,8 @@ Revision B1
 
 B1 is a metal-only revision of A0, and both ship. A change script applies it to A0's final database, where it connects
 spare cells that A0 already holds and adds, moves or resizes no cell. By plan, devices, contacts and M1 stay as in A0,
-and only M2 to M7 and their vias differ, so the outline, pins, supplies and clock tree are A0's; build b1-1 keeps all
-of that but M1 (below). What B1 changes at the ports and
-registers is given in the *Ganga-CCE interface*, section *Revisions A0 and B1*. Both revisions read the same ``ID``.
+and only M2 to M7 and their vias differ, so the outline, pins, supplies and clock tree are A0's; build b1-4 keeps all
+of that but 27 small pieces of M1 (below). What B1 changes at the ports and registers is given in the *Ganga-CCE interface*, section *Revisions A0 and B1*. Both revisions read the same ``ID``.
 B1's results are a flow variant of their own, and ``make views VARIANT=b1`` writes its views.
 
 How B1 is applied to A0:
