@@ -580,10 +580,26 @@ The grid is fed at bumps. The block assumes a fine-pitch flip-chip array over it
 strap from end to end would hide the drop between bumps. The block is flat, so the whole static budget of 2% of 0.63 V
 (12.6 mV per rail) is its own. Power for the budget counts 3 mW per 1R1W macro and 2 mW per single-port macro.
 
-The grid misses this budget in run r05: sign-off reads 3.57% on VDD and 3.39% on VSS, both over the bank array, where
-it adds the specification's macro powers to the fakeram Liberty's own internal power, and ``flow/ir.tcl``, with the
-specification's macro powers alone, reads 2.48% and 2.26%. The grid over the bank array is to be made denser, or the
-bank pairs spread apart, in the next floorplan.
+Two figures judge the budget, and they count the macros differently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Macro power it counts
+     - Cells and wires
+   * - sign-off ``ir``
+     - each macro's own view at the testbench workload: the fakeram views charge 1.345 pJ on each edge of every clock
+       pin, 6.5 mW per 1R1W macro and 3.2 mW per single-port macro at 1.2 GHz
+     - the workload's activity, at SS
+   * - ``make check-ir`` (``flow/ir.tcl``)
+     - the budget's 3 mW and 2 mW
+     - an input activity of 0.2, at SS, with parasitics estimated from placement
+
+Every macro instance draws more in its view than in the budget, and a resistive grid's drop only grows with each load
+current, so sign-off's drop bounds the drop at the budget's macro powers. Run r05's grid missed the budget over the
+bank array. The denser M6 and M7 straps and the bank rows centred between bump rows met it, and the figures of each
+revision are in its run records.
 
 Clock tree
 ----------

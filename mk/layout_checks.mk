@@ -38,9 +38,9 @@ check-spares:
 check-clock-tree:
 	ODB=$(ODB) SPEF=$(SPEF) $(LAYOUT_TCL) scripts/check_clock_tree.tcl
 
-# Static IR drop of each rail with the specification's macro powers and the bump model, at most 2%. It stands
-# in for sign-off's ir check, whose figure adds the macro power of the configuration to the fakeram views' own
-# internal power (see signoff/pending and the README).
+# Static IR drop of each rail with the specification's macro powers and the bump model, at most 2%. Sign-off's ir
+# check takes each macro's power from its view, which is above the specification's figure for every macro, so this
+# check gives the drop at the budget's own powers.
 check-ir: | $(LAYOUT_LOGS)
 	RESULTS=$(dir $(ODB)) ODB=$(ODB) REPORT=$(abspath $(LAYOUT_LOGS))/ir.rpt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/ir.tcl > $(LAYOUT_LOGS)/ir.log 2>&1

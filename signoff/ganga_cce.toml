@@ -40,10 +40,6 @@ model = ["tb/macros/fakeram7_256x34.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
-# the limiter banks at LIMITERS = 512 use the 64-word register file, at the power of the other 1R1W macros
-[power.macro_mw]
-fakeregfile_64x64 = 3.0
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
