@@ -254,3 +254,31 @@ build b1-4, which repeated each of them with the same outcome; B1 is not signed 
      - low
      - The specification states the exception and its reason, since a metal-only change can add no clock gate.
      - none needed. The flop's clock power is in the ``power`` check of sign-off on B1
+
+Mutation survivors
+------------------
+
+Sign-off's mutation check draws 30 mutants of each revision. Two survivors of earlier runs are caught by directed cases:
+``no_limiter_read_race`` (``regs``) reads ``DESC`` and ``NO_LIMITER`` in the same cycle of a burst, so a counter
+clocked on the wrong edge of its gate reads one off, and ``clamp_then_next_cycle`` (``limiter``) follows a clamped
+eligible time with a descriptor on the same limiter in the next cycle, which catches bit 29 of ``time_step`` inverted.
+The three below cannot change an output, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - timer shifter term for a shift above 23 stuck at 0 (``desc_d7_prepared_stages``)
+     - ``TIMER_SHIFT`` resets to 9 and a write above 23 stores 23 (Interface, Registers). The limiter's one-hot select
+       of the shift has bits 24 to 31 at 0 from one edge after reset, so each such term is 0.
+   * - address bit 1 of the reset write of the pending-allocation table inverted (``pending_live``)
+     - The mutant sends the reset write of entry 1 to entry 3. A stale entry can age for the first two edges after the
+       core reset ends, but no descriptor is in D1 until two edges after release and the first lookup reaches D3 on the
+       fourth edge, when the entry has expired. Its tag write lands in a way that the reset marked invalid, and an
+       allocation there writes its own tag before a lookup reads that way.
+   * - ``rst_n_sync`` stuck at 1 in the reset of ``command_valid``
+     - ``core_ready`` comes from a two-stage synchronizer of the same cells on the same clock, cleared by
+       ``rst_n & hresetn``, so it rises no sooner than ``rst_n_sync``. Whenever ``rst_n_sync`` is 0 at a ``clk`` edge,
+       ``core_ready`` is 0 too, and the term is redundant.
