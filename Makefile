@@ -3,6 +3,7 @@ SHELL = /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 10
+SIGNOFF_JOBS ?= $(NUM_CORES)
 OPENROAD ?= openroad
 PYTHON_EXE ?= /opt/eda/bin/python
 
@@ -44,10 +45,14 @@ $(STAMPS)/place-repair-$(REPAIR_KEY): $(STAMPS)/place-$(PLACE_KEY)
 	  $(OPENROAD) -threads 4 -no_init -no_splash -exit flow/place_repair.tcl | tee $(WORK)/place_repair.log
 	touch $@
 
-# the flow's copy of the functional constraints, with scan_en and scan_mode free
-$(WORK)/flow.sdc: constraints/func.sdc
+# The flow's copy of the functional constraints, with scan_en and scan_mode free. It is rewritten only when its
+# content changes, since a fresh checkout's dates would otherwise make every stage after it run again.
+$(WORK)/flow.sdc: FORCE
 	mkdir -p $(WORK)
-	sed '/^set_case_analysis/d' $< > $@
+	sed '/^set_case_analysis/d' constraints/func.sdc > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # synthesis
 $(STAMPS)/synth-$(SYNTH_KEY): $(WORK)/flow.sdc
@@ -143,10 +148,10 @@ own-checks: a0
 	  SCAN_NETLIST=$(A0_RESULTS)/6_final.v
 
 signoff-a0: a0
-	signoff run signoff/ganga_cce.toml -D variant=$(A0_VARIANT) -j $(NUM_CORES) --record --out build/signoff
+	signoff run signoff/ganga_cce.toml -D variant=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --record --out build/signoff
 
 signoff-b1: b1 b1-synth
-	signoff run signoff/ganga_cce_b1.toml -D a0=$(A0_VARIANT) -j $(NUM_CORES) --record --out build/signoff-b1
+	signoff run signoff/ganga_cce_b1.toml -D a0=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --record --out build/signoff-b1
 
 # the project's own checks of what sign-off does not measure
 include $(wildcard mk/*.mk)
@@ -222,7 +227,7 @@ ci:
 ci-sources:
 	python3 -m pytest -q tests
 	signoff run signoff/ganga_cce.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) --no-print-directory reset-sim reset-sim-bad
+	$(MAKE) --no-print-directory reset-sim reset-sim-bad b1-except-bad
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci check-flow-bad

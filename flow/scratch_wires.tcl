@@ -106,10 +106,17 @@ proc route_in_scratch {label changed cells work {hold_clocks 0}} {
       }
       set named 0
       foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
-        # the report escapes brackets
-        set name [string map {\\[ [ \\] ]} $name]
+        # The report writes a name as the database holds it, brackets escaped (cp_mac\[15\]); a name found neither
+        # so nor without the escapes stops the stage, since a net that its marker names must be routed again.
         set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\[ [ \\] ]} $name]]
+        }
+        if {$net eq "NULL"} {
+          error "$label: scratch session $session: the marker's net $name is not in the database"
+        }
+        set name [$net getName]
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
             && !($hold_clocks && [$net getSigType] eq "CLOCK")
             && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
           incr named

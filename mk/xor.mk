@@ -18,7 +18,7 @@ xor: b1 | $(XOR_WORK)
 
 # The check must reject A0 with one M1 shape moved, and pass A0 against itself and A0 with one M2
 # shape moved, counting that move on M2.
-xor-bad: | $(XOR_WORK)
+xor-bad: a0 | $(XOR_WORK)
 	$(PYTHON_EXE) tests/cases/xor_bad.py $(A0_GDS) $(XOR_WORK)/a0_m1_moved.gds --top $(XOR_TOP) --layer 19/0
 	! $(XOR) --a $(A0_GDS) --b $(XOR_WORK)/a0_m1_moved.gds --report $(XOR_WORK)/m1_moved.rpt \
 	  > $(XOR_WORK)/m1_moved.log 2>&1
