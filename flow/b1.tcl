@@ -1,6 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/route_again.tcl
 source [file dirname [info script]]/scratch_wires.tcl
+source [file dirname [info script]]/b1_landings.tcl
 # B1's steps in the scratch route: new landings inside their pins
 set ::scratch_hook [file join [file dirname [file normalize [info script]]] b1_scratch.tcl]
 read_project_db $::env(ODB)
@@ -305,25 +306,15 @@ proc keep_m1 {landings_before before} {
   }
   puts "b1: $removed of A0's M1 landings no longer used, each kept as an M1 patch on [dict size $patches] nets"
   set added 0
-  set outside {}
-  set old_m1 [lmap key [dict keys $landings_before] {landing_m1 $key}]
-  dict for {key net_name} $landings_after {
-    if {[dict exists $landings_before $key]} {
-      continue
-    }
-    incr added
-    set m1_rect [landing_m1 $key]
-    set rects {}
-    foreach iterm [[$block findNet $net_name] getITerms] {
-      lappend rects {*}[pin_m1 $iterm]
-    }
-    if {![inside $m1_rect $rects] && ![inside $m1_rect $old_m1]} {
-      lappend outside "$key of $net_name"
+  foreach key [dict keys $landings_after] {
+    if {![dict exists $landings_before $key]} {
+      incr added
     }
   }
-  puts "b1: $added new M1 landings, [llength $outside] of them reaching past their pins:\
-    [expr {[llength $outside] ? [lrange $outside 0 9] : "none"}]"
-  return [llength $outside]
+  set outside [landings_outside $landings_before]
+  puts "b1: $added new M1 landings, [dict size $outside] of them reaching past their pins:\
+    [expr {[dict size $outside] ? [lrange [dict keys $outside] 0 9] : "none"}]"
+  return [dict size $outside]
 }
 
 # registers by A0 name
@@ -757,40 +748,6 @@ if {$dry_run} {
 # neighbours' nets again did not converge within an hour. Clock nets are held in every session, also where their
 # M1 or M2 wires cross a reconnected spare: the clock tree stays as A0 built it, wires included (a trial on
 # run r07's sixth ECO database routed four clock nets again as such crossing nets).
-# The signal nets that the markers of the last scratch session name (the router's report and the newest check
-# report), by their names in the database, which keep the reports' escapes.
-proc marker_nets {work} {
-  global block
-  set reports [list $::env(DRC_REPORT)]
-  set checks [lsearch -all -inline -regexp [glob -nocomplain $work/b1_check_*.rpt] {/b1_check_[0-9]+\.rpt$}]
-  if {[llength $checks]} {
-    lappend reports [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $checks] end]
-  }
-  set names {}
-  foreach report $reports {
-    if {![file exists $report]} {
-      continue
-    }
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\[ [ \\] ]} $name]]
-      }
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}
-          || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-      }
-      if {[$net getName] ni $names} {
-        lappend names [$net getName]
-      }
-    }
-  }
-  return $names
-}
-
 proc route_changed {nets} {
   global block rewired
   set nets [lsort -unique $nets]
@@ -806,27 +763,6 @@ proc route_changed {nets} {
   global_route -end_incremental
   set work [file dirname $::env(DRC_REPORT)]
   set markers [route_in_scratch b1 $nets [dict keys $rewired] $work 1]
-  # The scratch route opens the nets that a marker names by the report's name with its escapes taken out, and so
-  # never finds a net whose name holds brackets, which the database keeps escaped (cp_mac\[15\]): on the trial of
-  # run r09 two such held nets kept 12 markers against a rerouted net through two sessions. Such nets are opened
-  # here, with the nets of the last session, at most twice.
-  for {set round 1} {$markers && $round <= 2} {incr round} {
-    set stream [open $work/b1_changed.txt]
-    set last [split [string trim [read $stream]] "\n"]
-    close $stream
-    set extra {}
-    foreach name [marker_nets $work] {
-      if {$name ni $last && $name ni $extra} {
-        lappend extra $name
-      }
-    }
-    if {![llength $extra]} {
-      break
-    }
-    puts "b1: the markers name [llength $extra] nets that the scratch route did not open: [lrange $extra 0 9];\
-      routed again with the [llength $last] nets of its last session"
-    set markers [route_in_scratch b1 [concat $last $extra] {} $work 1]
-  }
   puts "b1: detailed route left $markers markers"
   file delete $::env(ROUTE_SPEF)
   extract_written b1 $::env(ROUTE_SPEF)
@@ -862,12 +798,20 @@ while {[llength [set misses [hold_misses]]]} {
   route_changed $touched
 }
 
+# new landings that reach past their pins
+if {[correct_landings b1_landing $landings_before [file dirname $::env(DRC_REPORT)]]} {
+  puts "b1: new landings still reach past their pins, and the XOR will show them on M1"
+}
+file delete $::env(ROUTE_SPEF)
+extract_written b1 $::env(ROUTE_SPEF)
+
 keep_m1 $landings_before $before
 
 # The router may rip up and route again nets that B1 did not change, clock nets among them.
+set wires_after [wires]
 set others {}
 set clocks {}
-dict for {name shape} [wires] {
+dict for {name shape} $wires_after {
   if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne $shape && $name ni $changed_nets} {
     lappend others $name
     if {[[$block findNet $name] getSigType] eq "CLOCK"} {
@@ -880,6 +824,39 @@ puts "b1: the router changed the wires of [llength $others] nets that B1 did not
 if {[llength $clocks]} {
   error "b1: the wires of [llength $clocks] clock nets changed, and the clock tree must stay as A0 built it"
 }
+
+# The nets that hold an M1 item, a via on M1 at its point or an M1 rectangle, that the other revision lacks at
+# that place, whatever net holds it there, for the frozen check's exceptions (make b1-except). An unused A0
+# landing kept as a patch counts, since a patch is not a via.
+proc m1_shapes {shapes} {
+  set found [dict create]
+  dict for {key net_name} [m1_landings $shapes] {
+    dict lappend found $key $net_name
+  }
+  dict for {net_name items} $shapes {
+    foreach item $items {
+      if {[llength $item] == 5 && [lindex $item 0] eq "M1"} {
+        dict lappend found $item $net_name
+      }
+    }
+  }
+  return $found
+}
+set m1_before [m1_shapes $wires_before]
+set m1_after [m1_shapes $wires_after]
+set m1_nets {}
+foreach {one other} [list $m1_after $m1_before $m1_before $m1_after] {
+  dict for {rect names} $one {
+    if {![dict exists $other $rect]} {
+      lappend m1_nets {*}$names
+    }
+  }
+}
+set m1_nets [lsort -unique $m1_nets]
+set stream [open [file dirname $::env(DRC_REPORT)]/b1_m1_nets.txt w]
+puts $stream [join $m1_nets "\n"]
+close $stream
+puts "b1: [llength $m1_nets] nets differ from A0 in their M1 items, written to b1_m1_nets.txt"
 
 set misses [timing_table "changed paths, B1 routing extracted"]
 close [open $::env(REPORT) w]

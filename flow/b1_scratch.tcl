@@ -13,6 +13,22 @@ proc route_again {label drc_report {options {}}} {
   return [route_again_any_via $label $drc_report [concat $options $::b1_via_in_pin]]
 }
 
+# Pin ends where an earlier route landed a via that reached past the pin (flow/b1_landings.tcl) are closed by M1
+# obstructions over the part of that via's enclosure outside the pin, so that pin access finds another place.
 proc scratch_before_route {changed held} {
+  set closed [file join [file dirname $::env(DEF)] $::env(LABEL)_closed.txt]
+  if {[file exists $closed]} {
+    set block [ord::get_db_block]
+    set m1 [[[ord::get_db] getTech] findLayer M1]
+    set stream [open $closed]
+    set count 0
+    foreach line [split [string trim [read $stream]] "\n"] {
+      lassign $line x0 y0 x1 y1
+      odb::dbObstruction_create $block $m1 $x0 $y0 $x1 $y1
+      incr count
+    }
+    close $stream
+    puts "$::env(LABEL): $count M1 obstructions close pin ends"
+  }
   pin_access {*}$::b1_via_in_pin
 }

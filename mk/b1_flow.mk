@@ -1,6 +1,6 @@
 # metal-only revision B1 as a flow variant of its own
 B1_RESULTS = $(WORK)/results/asap7/ganga_cce/b1
-B1_KEY := $(subst /,-,$(notdir $(A0_STAMP)))-$(call hash,flow/b1.tcl flow/b1_scratch.tcl $(SCRATCH_ROUTE) flow/corners.tcl)
+B1_KEY := $(subst /,-,$(notdir $(A0_STAMP)))-$(call hash,flow/b1.tcl flow/b1_landings.tcl flow/b1_scratch.tcl $(SCRATCH_ROUTE) flow/corners.tcl)
 B1_INPUTS = ODB=$(A0_RESULTS)/6_final.odb SDC=$(WORK)/flow.sdc SPEF=$(A0_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES)
 
 .PHONY: b1 b1-dry-run b1-dry-run-bad
@@ -27,3 +27,20 @@ b1-dry-run-bad: a0
 	grep -q "b1_extra_buffer added" $(WORK)/b1_dry_run_bad.log
 	grep -q "rx_drop.* was SDFHx1" $(WORK)/b1_dry_run_bad.log
 	grep -q "/CLK moved from net" $(WORK)/b1_dry_run_bad.log
+
+# The frozen check's exceptions in B1's sign-off configuration: the nets whose M1 drawing the B1 build changed,
+# written by flow/b1.tcl. b1-except rewrites the list; b1-except-check fails when it differs from the build's.
+.PHONY: b1-except b1-except-check b1-except-bad
+b1-except: b1
+	python3 scripts/b1_frozen_except.py --nets $(WORK)/b1_m1_nets.txt --config signoff/ganga_cce_b1.toml
+
+b1-except-check: b1
+	python3 scripts/b1_frozen_except.py --nets $(WORK)/b1_m1_nets.txt --config signoff/ganga_cce_b1.toml --check
+
+# the comparison must reject a list that differs from the configuration's
+b1-except-bad:
+	mkdir -p $(WORK)
+	printf 'b1_no_such_net\n' > $(WORK)/b1_m1_nets_bad.txt
+	! python3 scripts/b1_frozen_except.py --nets $(WORK)/b1_m1_nets_bad.txt --config signoff/ganga_cce_b1.toml --check \
+	  > $(WORK)/b1_except_bad.log 2>&1
+	grep -q "differ from the 1 nets" $(WORK)/b1_except_bad.log

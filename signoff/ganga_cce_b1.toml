@@ -22,7 +22,10 @@ gds = "$work/results/asap7/ganga_cce/$variant/6_final.gds"
 start = "$work/results/asap7/ganga_cce/$a0/6_final.odb"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
-reason = "the B1 change is built from spare cells placed in A0 and changes only wires and vias on M2 to M7"
+reason = "the B1 change is built from spare cells placed in A0 and changes only wires and vias on M2 to M7; the nets under except are those the change routes again, whose new VIA12s land inside their pins, so that the M1 mask stays A0's (the XOR of make xor judges the drawing), and whose unused A0 landings stay as M1 patches of the same shape"
+# exceptions written by scripts/b1_frozen_except.py from the B1 build's list of rerouted nets
+except = [
+]
 
 [[goal]]
 figure = "cells_added"
@@ -67,10 +70,6 @@ model = ["tb/macros/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
-
-# the limiter banks at LIMITERS = 512 use the 64-word register file, at the power of the other 1R1W macros
-[power.macro_mw]
-fakeregfile_64x64 = 3.0
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
