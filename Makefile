@@ -12,7 +12,7 @@ RESULTS = $(WORK)/results/asap7/ganga_cce/base
 STAMPS = $(WORK)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) \
   NUM_CORES=$(NUM_CORES) \
@@ -143,7 +143,7 @@ a0: $(A0_STAMP)
 signoff: own-checks signoff-a0 signoff-b1 xor xor-bad
 
 own-checks: a0
-	$(MAKE) --no-print-directory layout-checks layout-checks-bad scan-shift scan-shift-bad reset-sim reset-sim-bad \
+	$(MAKE) -j 1 --no-print-directory layout-checks layout-checks-bad scan-shift scan-shift-bad reset-sim reset-sim-bad \
 	  ODB=$(A0_RESULTS)/6_final.odb PLACED_ODB=$(RESULTS)/3_place.odb NETLIST=$(RESULTS)/1_2_yosys.v \
 	  SCAN_NETLIST=$(A0_RESULTS)/6_final.v
 

@@ -49,6 +49,6 @@ B1_FLOW = $(CURDIR)/$(B1_WORK)/flow
 b1-synth: b1-src $(WORK)/flow.sdc
 	mkdir -p $(B1_FLOW)
 	cp $(WORK)/flow.sdc $(B1_FLOW)/flow.sdc
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(B1_FLOW) \
+	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(B1_FLOW) \
 	  NUM_CORES=$(NUM_CORES) RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join("$(CURDIR)/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(B1_SOURCE)/design.json)" \
 	  do-yosys-canonicalize do-yosys do-1_synth

@@ -19,7 +19,7 @@ views_stage_b1 = b1
 .PHONY: views views-files
 
 views: $(views_stage_$(VARIANT))
-	$(MAKE) --no-print-directory views-files VARIANT=$(VARIANT)
+	$(MAKE) -j 1 --no-print-directory views-files VARIANT=$(VARIANT)
 
 # The database is hashed only in the second make, once the stage before has written it.
 ifneq ($(filter views-files,$(MAKECMDGOALS)),)
