@@ -254,18 +254,16 @@ bumps, and the block takes all of it, so the chip's drop up to the bumps comes o
    :header-rows: 1
 
    * - Figure
-     - Measured
-   * - power at the testbench workload, SS
-     - A0: 219.4 mW, of which 195.1 mW macros (estimate)
-   * - static drop at sign-off, with the macros' Liberty power and the specification's macro powers
-     - A0: ``VDD`` within 2% (run r07 base: 1.82%), 2.06% on ``VSS`` (estimate)
-   * - static drop with the specification's macro powers alone (``flow/ir.tcl``)
-     - A0: 1.27% on ``VDD``, 1.31% on ``VSS`` (estimate)
+     - Measured on A0 (run r10, on run r09's database)
+   * - power at the testbench workload, SS, each macro at its view's power
+     - 156.4 mW, of which 132.1 mW macros (estimate)
+   * - static drop at sign-off, each macro at its view's power (6.5 mW per 1R1W macro, 3.2 mW per single-port macro)
+     - 1.26% on ``VDD``, 1.43% on ``VSS`` (estimate)
+   * - static drop at the specification's macro powers (``flow/ir.tcl``, ``make check-ir``)
+     - 1.27% on ``VDD``, 1.31% on ``VSS`` (estimate)
 
-The ground drop at sign-off misses its budget in A0 at the upper bank row, with the bank rows centred between
-the bump rows. Sign-off adds the configuration's macro power to the fakeram views' own internal power, so its figure
-counts more macro power than the specification's budget; ``flow/ir.tcl``, with the specification's macro powers alone,
-stands in for it (``make check-ir``).
+Every macro draws more in its view than the specification's budget counts, so sign-off's drop bounds the drop at the
+budget's powers. The worst drop of each rail is at the bank array's register files.
 
 Hand-off views
 --------------
@@ -368,12 +366,17 @@ How B1 is applied to A0:
    cell is added, removed, moved or resized and that no pin moved but those of the change.
 2. It removes the wires of the changed nets and routes them on M2 to M7 in a scratch session, with every other net,
    every clock net among them, held as fixed wiring; nets whose M1 or M2 wires cross a reconnected spare are routed
-   again with them. New VIA12s land only inside their pins (M1 is the router's via-in-pin layer), and each A0 landing
-   that the new route no longer uses stays as an M1 patch, so that M1 keeps A0's drawing. The router's checker reads
-   the written-back database, and nets that a marker names are routed again in a further session. The result is extracted on a written copy and the changed paths are timed at SS and FF;
-   the script stops if a path misses, if a clock net's wires changed or if an antenna rule breaks.
-3. The flow's final report and GDS step then finish the variant ``b1`` as they finish A0: fill stays as in A0.
-4. ``make signoff-b1`` signs B1 off with ``signoff/ganga_cce_b1.toml``, which includes the same locked limits and
+   again with them. New VIA12s land only inside their pins (M1 is the router's via-in-pin layer). The router's checker
+   reads the written-back database, and nets that a marker names are routed again in a further session.
+3. The router's via-in-pin test lets a few new landings reach past the end of a pin's short horizontal bar next to the
+   cell's side. ``flow/b1_landings.tcl`` moves each such via along its M2 track into its pin, writes back the old
+   wires of any net that the router's checker then marks, and routes the nets left again with those pin ends closed
+   by M1 obstructions. Each A0 landing that the new route no longer uses then stays as an M1 patch, so that M1 keeps
+   A0's drawing. The result is extracted on a written copy and the changed paths are timed at SS and FF; the script
+   stops if a path misses, if a clock net's wires changed or if an antenna rule breaks. It writes the nets whose M1
+   items changed, which ``make b1-except`` puts into the frozen check's exceptions.
+4. The flow's final report and GDS step then finish the variant ``b1`` as they finish A0: fill stays as in A0.
+5. ``make signoff-b1`` signs B1 off with ``signoff/ganga_cce_b1.toml``, which includes the same locked limits and
    freezes placement, base layers, clock tree, pins, pin order and outline from A0's final database; ``make xor``
    compares B1's GDS with A0's layer by layer and fails on any difference in the device layers, the contacts or M1.
 

@@ -93,3 +93,21 @@ The check thus counts an M1 item, a via on M1 at its point or a patch, that A0 d
 net held it there. ``flow/b1.tcl`` now writes exactly those nets to ``b1_m1_nets.txt``; on b1-4 that rule gives 90 nets,
 the 89 and ``net10457``. ``make b1-except`` writes them into ``signoff/ganga_cce_b1.toml``, and ``make b1-except-check``
 compares.
+
+ECO stage with bracketed marker nets
+------------------------------------
+``make eco`` on r09's base database with the scratch route's lookup mended (commit fa955cb's files), 10 threads, 42
+minutes beside the other runs of this record:
+
+.. code-block:: text
+
+   eco: scratch session 1: 0 markers from the router, 1 from the check of the written-back database, naming 1 signal nets
+   eco: routing 1 nets in scratch session 2
+   eco: scratch session 2: 0 markers from the router, 0 from the check of the written-back database
+   eco: round 1, detailed route left 0 markers
+   eco: round 1 routed and extracted: setup 0 endpoints below 0, hold 0 endpoints below 0, latest clock arrival 301.0 ps at SS
+
+Before the fix, session 1's marker (``u_limiter/bank_read_data\[102\]``) named a net that the lookup did not find, and
+the stage ended after it. Against r09's A0, the final DEF differs in that net's wiring alone; components, and every
+other net, are unchanged. Sign-off did not run on this database; run r11 judges the same stage from an empty build
+folder.

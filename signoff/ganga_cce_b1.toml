@@ -25,6 +25,96 @@ layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
 reason = "the B1 change is built from spare cells placed in A0 and changes only wires and vias on M2 to M7; the nets under except are those the change routes again, whose new VIA12s land inside their pins, so that the M1 mask stays A0's (the XOR of make xor judges the drawing), and whose unused A0 landings stay as M1 patches of the same shape"
 # exceptions written by scripts/b1_frozen_except.py from the B1 build's list of rerouted nets
 except = [
+  "b1_address_5_4_clear",
+  "b1_address_low_clear",
+  "b1_address_not_0",
+  "b1_cut_below_32",
+  "b1_cut_clamped_0",
+  "b1_cut_clamped_1",
+  "b1_cut_clamped_2",
+  "b1_cut_clamped_3",
+  "b1_cut_clamped_4",
+  "b1_cut_clamped_5",
+  "b1_cut_high",
+  "b1_flag_next",
+  "b1_flag_not_held",
+  "b1_flag_read",
+  "b1_flag_set_or_held",
+  "b1_no_write",
+  "b1_not_rate_or_counter",
+  "b1_not_status",
+  "b1_read_data_2",
+  "b1_status_clear",
+  "cp_mac[15]",
+  "cp_mac[21]",
+  "net10296",
+  "net10345",
+  "net10408",
+  "net10457",
+  "net10459",
+  "net9668",
+  "net9670",
+  "spare_flop_30_scan",
+  "spare_tie_105",
+  "spare_tie_111",
+  "spare_tie_15",
+  "spare_tie_16",
+  "spare_tie_31",
+  "spare_tie_7",
+  "spare_tie_8",
+  "spare_tie_81",
+  "spare_tie_89",
+  "spare_tie_92",
+  "spare_tie_93",
+  "spare_tie_98",
+  "u_builder/_0019_",
+  "u_limiter/_00171_",
+  "u_limiter/_03040_",
+  "u_limiter/_03041_",
+  "u_limiter/_03042_",
+  "u_limiter/_03043_",
+  "u_limiter/_03044_",
+  "u_limiter/_03045_",
+  "u_limiter/_03046_",
+  "u_limiter/_04322_",
+  "u_limiter/_11169_",
+  "u_limiter/bank_low_write_data[460]",
+  "u_limiter/bank_read_data[1001]",
+  "u_limiter/bank_read_data[387]",
+  "u_limiter/bank_read_data[901]",
+  "u_limiter/bank_read_data[916]",
+  "u_limiter/desc_d8_index[5]",
+  "u_limiter/feedback_d6_cut[0]",
+  "u_limiter/feedback_d6_cut[1]",
+  "u_limiter/feedback_d6_cut[3]",
+  "u_limiter/feedback_d6_cut[4]",
+  "u_limiter/feedback_d6_cut[5]",
+  "u_limiter/u_crossbar/_1389_",
+  "u_limiter/u_crossbar/_1435_",
+  "u_limiter/u_crossbar/_1641_",
+  "u_limiter/u_crossbar/_1732_",
+  "u_limiter/u_crossbar/_2117_",
+  "u_limiter/u_crossbar/net8059",
+  "u_limiter/u_crossbar/net8062",
+  "u_limiter/u_crossbar/net8355",
+  "u_limiter/u_crossbar/net8359",
+  "u_limiter/u_crossbar/net8725",
+  "u_limiter/u_crossbar/net8741",
+  "u_limiter/u_crossbar/net9105",
+  "u_regs/_0001_",
+  "u_regs/_0002_",
+  "u_regs/_0003_",
+  "u_regs/_0026_",
+  "u_regs/_0037_",
+  "u_regs/_0618_",
+  "u_regs/_0623_",
+  "u_regs/_0624_",
+  "u_regs/_0647_",
+  "u_regs/_0683_",
+  "u_regs/_0684_",
+  "u_regs/net8484",
+  "u_regs/response_load",
+  "u_sampler/_04317_",
 ]
 
 [[goal]]
