@@ -111,3 +111,33 @@ Before the fix, session 1's marker (``u_limiter/bank_read_data\[102\]``) named a
 the stage ended after it. Against r09's A0, the final DEF differs in that net's wiring alone; components, and every
 other net, are unchanged. Sign-off did not run on this database; run r11 judges the same stage from an empty build
 folder.
+
+B1 with the landing stage
+-------------------------
+``make b1`` of commit be06a2d on the ECO stage's database above, 10 threads, 81 minutes beside run r11's A0 flow:
+
+.. code-block:: text
+
+   b1: scratch session 1: 12 markers from the router, 12 from the check of the written-back database, naming 4 signal nets
+   b1: scratch session 2: 0 markers from the router, 0 from the check of the written-back database
+   b1_landing: round 1: 27 new landings reach past their pins
+   b1_landing: the checker found 8 markers, on 3 of the 25 moved nets: u_limiter/u_crossbar/_1732_ b1_cut_below_32 b1_status_clear
+   b1_landing: the checker found 0 markers, on 0 of the 22 moved nets
+   b1_landing: 4 nets routed again with 4 pin ends closed: b1_cut_below_32 b1_status_clear u_limiter/_11169_ u_limiter/u_crossbar/_1732_
+   b1_landing: round 2: 1 new landings reach past their pins
+   b1_landing: 0 new landings still reach past their pins: none
+   b1: 379 of A0's M1 landings no longer used, each kept as an M1 patch on 81 nets
+   b1: 400 new M1 landings, 0 of them reaching past their pins: none
+   b1: the router changed the wires of 47 nets that B1 did not change, 0 of them clock nets
+   b1: 90 nets differ from A0 in their M1 items, written to b1_m1_nets.txt
+   b1: index loop                                         199.2 ps        19.5 ps
+
+The session that opens the nets with bracketed names (``cp_mac\[15\]``, ``cp_mac\[21\]``) now follows the first
+directly, so the route took two sessions where b1-4 took four. The 90 nets are those of b1-4.
+
+* ``signoff run signoff/ganga_cce_b1.toml -D a0=eco --only frozen`` with those 90 nets as exceptions (commit 81f258c's
+  configuration): PASS, 13 of 13 items, "frozen.except allows 90 changes".
+* ``make xor``: XOR PASS, "devices, contacts, M1 and markers are identical"; differing shapes M2 1,624, V1 712, V2
+  2,787, M3 1,792, V3 1,037, M4 573, V4 182, M5 136, V5 92, M6 52, V6 14, M7 7, none above.
+
+The whole sign-off run of B1 was left to run r11.
