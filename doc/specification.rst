@@ -945,8 +945,8 @@ status register's cluster. A budgeted buffer is connected only where the script'
 of S10 from ``rst_n_sync``, at the input of S9 from ``~stage_drop_pulse`` or between S11 and S12. The script stops with
 an error if a path still misses with its budget used. The other paths pass at least five gates, start and end on F1, or
 are longer than the A0 path that they replace. The change script measures the B1 figures of this table on B1's own
-extraction; those below are from its run on A0 (run r09, build b1-4, commit f88f27d), which needed none of the
-budgeted hold buffers.
+extraction; those below are from the release run (run r11, commit be06a2d), which needed none of the budgeted hold
+buffers.
 
 .. list-table::
    :header-rows: 1
@@ -959,18 +959,18 @@ budgeted hold buffers.
    * - index loop, the D7 and D8 index registers to themselves
      - none added
      - none
-     - at least 60 ps; B1 199.3 ps (A0 197.3 ps, ``make timing-final``)
+     - at least 60 ps; B1 199.2 ps (A0 197.3 ps, ``make timing-final``, run r07)
      - 19.5 ps
    * - ``feedback_d6_cut`` to ``feedback_d7_cut``
      - at most 3 (C1, C2, and C3 or an ``AND2x2``), at least 1 (an ``AND2x2``)
      - none
-     - 513.6 ps
+     - 514.1 ps
      - 52.8 ps
    * - command register to the flag
      - at most 8 (S1, S3, S4, S5, S7, S8, S9, S10), at least 5 (S6 to S10)
      - none
-     - 308.9 ps
-     - 88.9 ps
+     - 315.5 ps
+     - 85.8 ps
    * - ``stage_drop_pulse`` to the flag
      - 2 (S9, S10)
      - 2
@@ -979,23 +979,23 @@ budgeted hold buffers.
    * - ``rst_n_sync`` to the flag
      - 1 (S10)
      - 2
-     - 422.6 ps
+     - 422.5 ps
      - 144.7 ps
    * - flag to itself
      - 3 (S8, S9, S10)
      - none
-     - 519.7 ps
+     - 519.6 ps
      - 104.9 ps
    * - command register to ``response_read_data[2]``
      - 6 (S1, S3, S4, S5, S11, S12)
      - none
-     - 128.3 ps
-     - 60.3 ps
+     - 127.9 ps
+     - 60.1 ps
    * - flag to ``response_read_data[2]``
      - 2 (S11, S12)
      - 1
-     - 528.9 ps
-     - 62.7 ps
+     - 529.1 ps
+     - 62.6 ps
 
 Gate count
 ~~~~~~~~~~
@@ -1037,13 +1037,12 @@ place. Run without writing, the script lists each input that it found, the spare
 the clock arrivals that it read, so that its choices can be checked before any wire changes.
 
 B1 is accepted by these runs. Run r08 made each of them on build b1-1 (*B1 on A0: the change script, its sign-off and
-the XOR*): the patched testbench and every sign-off check but ``frozen`` and ``ir`` pass, and the XOR fails on M1, so
-B1 is not accepted. The router lands VIA12s past the ends of M1 pins, and it chooses new access points on every net
-that it routes again, so M1 changed in 149 small pieces. Run r09 (*Clean rebuild of A0, and B1 with its landings
-kept*) made them on build b1-4, whose route holds new landings inside their pins and keeps A0's unused landings: the
-XOR fails on M1 in 27 pieces, each a VIA12 at the end of a pin's short horizontal bar near the cell's side, where the
-router's via-in-pin test measures only the horizontal overreach. Moving each such via along its M2 track onto the
-pin's vertical bar cleared 26 of them in a trial on b1-4's database; the last needs another track.
+the XOR*), where the router landed VIA12s past the ends of M1 pins and the XOR failed on M1 in 149 pieces. Run r09
+(*Clean rebuild of A0, and B1 with its landings kept*) held new landings inside their pins and kept A0's unused
+landings, which left 27 pieces, each a VIA12 at the end of a pin's short horizontal bar near the cell's side, where the
+router's via-in-pin test measures only the horizontal overreach. The change script now moves such vias along their M2
+track into the pin, or routes their nets again with those pin ends closed. The release run (run r11, *Release 1.0:
+both revisions from a clean checkout*) made every run below, the layout runs on that script's build.
 
 .. list-table::
    :header-rows: 1
@@ -1055,7 +1054,8 @@ pin's vertical bar cleared 26 of them in a trial on b1-4's database; the last ne
    * - sign-off with ``signoff/ganga_cce_b1.toml``
      - every check of A0, with the same locked limits, on the B1 database and the patched RTL. Its ``[frozen]`` table
        starts from A0's final database and keeps placement, base layers, clock tree, ports, pins, pin order and
-       outline, with M1 among its layers
+       outline, with M1 among its layers; the nets whose M1 items the change script changed (new VIA12s inside their
+       pins, unused landings kept as patches) are its exceptions, so any other M1 change fails
    * - the testbench patched for B1
      - the cases of the revision tables in the interface specification, in the ``regs``, ``egress``, ``limiter``,
        ``vectors``, ``forwarding``, ``core_reset`` and ``ahb_reset`` runs
