@@ -380,12 +380,13 @@ How B1 is applied to A0:
    freezes placement, base layers, clock tree, pins, pin order and outline from A0's final database; ``make xor``
    compares B1's GDS with A0's layer by layer and fails on any difference in the device layers, the contacts or M1.
 
-On A0 (run r09, build b1-4, commit f88f27d) the change took ``spare_flop_30`` for the flag, routed 52 changed and 45
-crossing nets in four sessions, changed no clock net, and left every changed path met at SS and FF without a hold
-buffer; the index loop keeps 199.3 ps of setup slack at SS. The table of the changed paths is in the
-*Ganga-CCE specification*, section *B1 revision*.
+In the release run (run r11) the change took ``spare_flop_30`` for the flag, routed 52 changed and 45 crossing nets
+in two sessions, changed no clock net, and left every changed path met at SS and FF without a hold buffer; the index
+loop keeps 199.2 ps of setup slack at SS. The landing stage moved 23 of 27 new landings into their pins and routed the
+other 4 nets again, so no new landing reaches past its pin, and 379 unused A0 landings stay as M1 patches. The table
+of the changed paths is in the *Ganga-CCE specification*, section *B1 revision*.
 
-B1 is not signed off, and its views are those of build b1-4 (run r09), for trial integration only: B1's XOR against A0
-shows M1 changed in 27 pieces of VIA12 landings, each 11 nm past the end of a pin's horizontal bar near the cell's
-side, so as built it is not a metal-only change of A0's M1. Devices and contacts are unchanged. The run records of
-runs r08 and r09 give the cause and the open work.
+B1 is not signed off, and its views (``build/views/b1``, run r11) are for trial integration only: sign-off's routing
+check finds one corner-spacing marker on M2 at a VIA12 that the landing stage moved, which the stage's own check had
+left out as one of the checker's false markers near its tile lines. Every other check passes, among them the frozen
+check with the change script's 90 nets as exceptions, and the XOR shows devices, contacts and M1 identical to A0's.

@@ -152,3 +152,36 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,307 (patched RTL)
      - n/a
      - r09-clean-rebuild
+   * - r10
+     - be06a2d (ECO stage with the mended marker lookup on r09's base; B1 with the landing stage)
+     - GDS of ``eco`` and ``b1``; sign-off ``power``, ``ir`` and ``frozen`` only, XOR
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - XOR: devices, contacts and M1 unchanged
+     - as r09
+     - as r09
+     - r10-release-preparation
+   * - r11
+     - be06a2d, 81f258c (release run from an empty build folder, A0)
+     - GDS of ``eco`` (A0), whole sign-off, own checks, views
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off
+     - 65,456
+     - 8,770 with scan
+     - r11-release
+   * - r11 B1
+     - be06a2d, 81f258c (release run, B1 on r11's A0)
+     - B1 database, GDS, whole sign-off of B1, XOR against A0, views
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - 1 corner-spacing marker at sign-off; XOR: devices, contacts and M1 unchanged
+     - 65,307 (patched RTL)
+     - n/a
+     - r11-release

@@ -13,11 +13,11 @@ ganga_cce,exceptions,16
 ganga_cce,hold_slack_ns,0.005894
 ganga_cce,max_delays_ns,0.833
 ganga_cce,period_ns,0.833
-ganga_cce,power_mw,219.395
+ganga_cce,power_mw,156.395
 ganga_cce,setup_slack_ns,0.014041
 ganga_cce,synth_cells,65433
 ganga_cce,timed_endpoints,44120
-ganga_cce,wire_length_um,555338
+ganga_cce,wire_length_um,555337
 ganga_cce_b1,bench_allowed_stall_per_kcycle,24.658
 ganga_cce_b1,bench_cycles,4096
 ganga_cce_b1,bench_desc_per_kcycle,975.342
@@ -32,8 +32,8 @@ ganga_cce_b1,exceptions,16
 ganga_cce_b1,hold_slack_ns,0.005894
 ganga_cce_b1,max_delays_ns,0.833
 ganga_cce_b1,period_ns,0.833
-ganga_cce_b1,power_mw,219.395
+ganga_cce_b1,power_mw,156.396
 ganga_cce_b1,setup_slack_ns,0.014043
 ganga_cce_b1,synth_cells,65307
 ganga_cce_b1,timed_endpoints,44118
-ganga_cce_b1,wire_length_um,555872
+ganga_cce_b1,wire_length_um,555873
