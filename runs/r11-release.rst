@@ -82,8 +82,8 @@ Timeline
      - XOR PASS: devices, contacts and M1 identical
    * - ``make views``, ``make views VARIANT=b1``
      - 01:26
-     - see below
-     - see below
+     - 01:40
+     - both built, exit code 0
 
 The detailed route took 1 h 55 min, 16 minutes more than run r09's, beside run r10's B1 build and a CI run.
 
@@ -202,4 +202,6 @@ views VARIANT=b1`` then ran in the same folder (their results are in the next se
 
 Views
 -----
-«VIEWS»
+``make views`` (01:26 to 01:33) and ``make views VARIANT=b1`` (01:33 to 01:40) both ended with exit code 0, each
+writing GDS, LEF, netlist, SPEF, the SDC of both modes and Liberty at SS, TT and FF, one timing model a session, to
+``build/views/eco`` and ``build/views/b1``. The models' contents were not read in this run.
