@@ -858,6 +858,25 @@ puts $stream [join $m1_nets "\n"]
 close $stream
 puts "b1: [llength $m1_nets] nets differ from A0 in their M1 items, written to b1_m1_nets.txt"
 
+# B1's route check (route_check in flow/b1_landings.tcl) over every net whose wires differ from A0's and every net
+# that holds a changed M1 item: the scratch sessions' own check leaves out markers near its tile edges, and one
+# such marker, at a landing moved in run r11, failed sign-off's routing check.
+set check_nets $m1_nets
+dict for {name shape} $wires_after {
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $shape} {
+    lappend check_nets $name
+  }
+}
+set check_nets [lsort -unique $check_nets]
+set work [file dirname $::env(DRC_REPORT)]
+write_names $work/b1_check_nets.txt $check_nets
+set standing [route_check b1_final $check_nets {} $work]
+if {[llength $standing]} {
+  error "b1: [llength $standing] markers stand on the [llength $check_nets] nets that B1 changed, see\
+    $work/b1_final_check_summary.txt"
+}
+puts "b1: route check of the [llength $check_nets] nets that B1 changed: no marker stands"
+
 set misses [timing_table "changed paths, B1 routing extracted"]
 close [open $::env(REPORT) w]
 foreach {name from to} $paths {

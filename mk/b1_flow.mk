@@ -1,6 +1,6 @@
 # metal-only revision B1 as a flow variant of its own
 B1_RESULTS = $(WORK)/results/asap7/ganga_cce/b1
-B1_KEY := $(subst /,-,$(notdir $(A0_STAMP)))-$(call hash,flow/b1.tcl flow/b1_landings.tcl flow/b1_scratch.tcl $(SCRATCH_ROUTE) flow/corners.tcl)
+B1_KEY := $(subst /,-,$(notdir $(A0_STAMP)))-$(call hash,flow/b1.tcl flow/b1_landings.tcl flow/b1_check.tcl flow/b1_scratch.tcl $(SCRATCH_ROUTE) flow/corners.tcl)
 B1_INPUTS = ODB=$(A0_RESULTS)/6_final.odb SDC=$(WORK)/flow.sdc SPEF=$(A0_RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) THREADS=$(NUM_CORES)
 
 .PHONY: b1 b1-dry-run b1-dry-run-bad
@@ -44,3 +44,17 @@ b1-except-bad:
 	! python3 scripts/b1_frozen_except.py --nets $(WORK)/b1_m1_nets_bad.txt --config signoff/ganga_cce_b1.toml --check \
 	  > $(WORK)/b1_except_bad.log 2>&1
 	grep -q "differ from the 1 nets" $(WORK)/b1_except_bad.log
+
+# B1's route check (route_check in flow/b1_landings.tcl, the B1 build's last step) again on a finished B1 database,
+# by default the built one with the nets that its build changed; it fails when a marker stands. On run r11's B1
+# database (release 1.0, commit 81f258c) with the nets whose wires differ from its A0 (tests/cases/b1_r11_changed_nets.txt):
+#   make b1-route-check B1_CHECK_ODB=build/flow/results/asap7/ganga_cce/b1/6_final.odb B1_CHECK_NAMES=tests/cases/b1_r11_changed_nets.txt
+# it must report the corner-spacing marker of u_limiter/u_crossbar/net8062 that sign-off found there.
+B1_CHECK_ODB ?= $(B1_RESULTS)/6_final.odb
+B1_CHECK_NAMES ?= $(WORK)/b1_check_nets.txt
+.PHONY: b1-route-check
+b1-route-check:
+	mkdir -p $(WORK)/b1_route_check
+	ODB=$(abspath $(B1_CHECK_ODB)) NAMES=$(abspath $(B1_CHECK_NAMES)) LABEL=b1_route_check WORK=$(WORK)/b1_route_check \
+	  THREADS=$(NUM_CORES) $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/b1_route_check.tcl \
+	  | tee $(WORK)/b1_route_check.log
