@@ -46,11 +46,12 @@ $(STAMPS)/place-repair-$(REPAIR_KEY): $(STAMPS)/place-$(PLACE_KEY)
 	touch $@
 
 # The flow's copy of the functional constraints, with scan_en and scan_mode free. It is rewritten only when its
-# content changes, since a fresh checkout's dates would otherwise make every stage after it run again.
+# content changes, since a fresh checkout's dates would otherwise make every stage after it run again, and through a
+# file of its own name, so that makes run side by side do not take each other's copy.
 $(WORK)/flow.sdc: FORCE
 	mkdir -p $(WORK)
-	sed '/^set_case_analysis/d' constraints/func.sdc > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	new=$$(mktemp $@.XXXXXX) && sed '/^set_case_analysis/d' constraints/func.sdc > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else chmod 644 $$new && mv $$new $@; fi
 
 FORCE:
 
@@ -137,21 +138,32 @@ a0_stamp_eco = $(STAMPS)/eco-$(ECO_KEY)
 A0_STAMP = $(a0_stamp_$(A0_VARIANT))
 a0: $(A0_STAMP)
 
-# Everything from the sources to GDS for both revisions, the project's own checks, both whole sign-off runs and
-# the XOR of B1 against A0. The parts are independent, so make -k signoff runs every one of them.
+# Everything from the sources to GDS for both revisions, the project's own checks, both revisions' hand-off views,
+# both whole sign-off runs (which compare the views with the committed ones) and the XOR of B1 against A0. The
+# parts are independent, so make -k signoff runs every one of them.
 .PHONY: a0 signoff signoff-a0 signoff-b1 own-checks
-signoff: own-checks signoff-a0 signoff-b1 xor xor-bad
+signoff: own-checks timing-final signoff-a0 signoff-b1 xor xor-bad
 
 own-checks: a0
 	$(MAKE) -j 1 --no-print-directory layout-checks layout-checks-bad scan-shift scan-shift-bad reset-sim reset-sim-bad \
 	  ODB=$(A0_RESULTS)/6_final.odb PLACED_ODB=$(RESULTS)/3_place.odb NETLIST=$(RESULTS)/1_2_yosys.v \
 	  SCAN_NETLIST=$(A0_RESULTS)/6_final.v
 
-signoff-a0: a0
+signoff-a0: a0 views-a0
 	signoff run signoff/ganga_cce.toml -D variant=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --record --out build/signoff
 
-signoff-b1: b1 b1-synth
+signoff-b1: b1 b1-synth views-b1
 	signoff run signoff/ganga_cce_b1.toml -D a0=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --record --out build/signoff-b1
+
+# the release bars on both revisions, once their whole sign-off runs have passed
+.PHONY: release release-a0 release-b1
+release: signoff release-a0 release-b1
+
+release-a0: signoff-a0
+	signoff run signoff/ganga_cce.toml -D variant=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --release --out build/signoff-release-a0
+
+release-b1: signoff-b1
+	signoff run signoff/ganga_cce_b1.toml -D a0=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --release --out build/signoff-release-b1
 
 # the project's own checks of what sign-off does not measure
 include $(wildcard mk/*.mk)

@@ -67,3 +67,26 @@ $(VIEWS_STAMPS)/lib-%-$(VIEWS_MODEL_KEY): | $(VIEWS)/timing_model.sdc
 	  OUTPUT=$(VIEWS)/$(VIEWS_DESIGN)_$*.lib FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl | tee $(VIEWS)/logs/lib_$*.log
 	touch $@
+
+# The hand-off views that the chip's integration reads, committed for both revisions in views/a0 and views/b1: the
+# block's abstract and its timing models at SS, TT and FF. Sign-off's rebuilt check compares them with the views
+# that views-a0 and views-b1 have just built, so make signoff builds these first.
+COMMITTED_VIEWS = ganga_cce.lef ganga_cce_ss.lib ganga_cce_tt.lib ganga_cce_ff.lib
+.PHONY: views-a0 views-b1 views-commit
+
+views-a0: a0
+	$(MAKE) -j 1 --no-print-directory views VARIANT=$(A0_VARIANT)
+
+views-b1: b1
+	$(MAKE) -j 1 --no-print-directory views VARIANT=b1
+
+# copies both revisions' built views into views/ and names the command and commit in views/BUILT
+views-commit: views-a0 views-b1
+	mkdir -p views/a0 views/b1
+	for file in $(COMMITTED_VIEWS); do \
+	  cp build/views/$(A0_VARIANT)/$$file views/a0/$$file && cp build/views/b1/$$file views/b1/$$file || exit 1; \
+	done
+	printf 'Written by make views-commit at commit %s%s, from build/views/%s (A0) and build/views/b1 (B1).\n' \
+	  "$$(git rev-parse --short=7 HEAD)" "$$(git diff --quiet HEAD -- flow constraints rtl mk Makefile || echo ' with uncommitted changes')" \
+	  $(A0_VARIANT) > views/BUILT
+	cat views/BUILT

@@ -134,3 +134,14 @@ reason = "the bus side holds the access from its request toggle until the acknow
 scheme = "qualified"
 from = ["u_regs.response_read_data"]
 reason = "the core holds read data from before its acknowledge toggle until the next request; the bus side takes it when the acknowledge synchronizer shows the toggle"
+
+# The hand-off views that the chip's integration reads (Integration notes, Views): the block's abstract and its
+# timing models at SS, TT and FF, committed in views/a0 by make views-commit, against the ones that make views-a0
+# has just built from this variant's database.
+[[rebuilt]]
+committed = "views/a0/ganga_cce.lef"
+built = "build/views/$variant/ganga_cce.lef"
+
+[[rebuilt]]
+committed = "views/a0/ganga_cce_*.lib"
+built = "build/views/$variant/ganga_cce_*.lib"

@@ -255,3 +255,13 @@ reason = "the bus side holds the access from its request toggle until the acknow
 scheme = "qualified"
 from = ["u_regs.response_read_data"]
 reason = "the core holds read data from before its acknowledge toggle until the next request; the bus side takes it when the acknowledge synchronizer shows the toggle"
+
+# B1's hand-off views (Integration notes, Views), committed in views/b1 by make views-commit, against the ones that
+# make views-b1 has just built.
+[[rebuilt]]
+committed = "views/b1/ganga_cce.lef"
+built = "build/views/$variant/ganga_cce.lef"
+
+[[rebuilt]]
+committed = "views/b1/ganga_cce_*.lib"
+built = "build/views/$variant/ganga_cce_*.lib"
