@@ -269,36 +269,59 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of A0 (the flow variant ``eco``, ``A0_VARIANT``) to ``build/views/eco/``, and ``make
-views VARIANT=b1`` those of B1 to ``build/views/b1/``. Each is built from the flow variant's final database, and rebuilt when the database, its
-parasitics, the constraints or ``flow/views.tcl`` change. The logs are in ``logs/`` beside the views.
+views VARIANT=b1`` those of B1 to ``build/views/b1/`` (``make views-a0`` and ``make views-b1`` build the variant
+first). Each is built from the flow variant's final database, and rebuilt when the database, its parasitics, the
+constraints or ``flow/views.tcl`` change. The logs are in ``logs/`` beside the views.
+
+The abstract and the three timing models of each revision are committed, in ``views/a0/`` and ``views/b1/``:
+``ganga_cce.lef``, ``ganga_cce_ss.lib``, ``ganga_cce_tt.lib`` and ``ganga_cce_ff.lib``. ``make views-commit`` copies
+them from the build folders and writes ``views/BUILT``, which names the command and the commit that wrote them. Each
+revision's whole sign-off run compares them with the views just built (its ``[[rebuilt]]`` entries; Liberty figures
+may differ by 1% or 0.5 ps), and ``make signoff`` builds the views before those runs. The layout, netlist, parasitics
+and constraints stay in the build folders and are not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Where
+     - Holds
      - Made by
    * - layout
      - ``ganga_cce.gds``
+     - ``build/views/VARIANT/``
+     - every layer of the routed block, fill included; no corner or mode
      - a copy of the flow's GDS, merged by KLayout from the routed DEF and the kit's cell layouts. The kit has no
        layout for the fakeram macros, so they are empty cells of their masters' names in it.
    * - abstract
      - ``ganga_cce.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database: the outline, the signal pins, ``VDD`` and
-       ``VSS`` on the M9 straps, and an obstruction over the whole block on M1 to M9
+     - ``views/a0/``, ``views/b1/`` (committed) and ``build/views/VARIANT/``
+     - the outline, the signal pins, ``VDD`` and ``VSS`` on the M9 straps, and an obstruction over the whole block on
+       M1 to M9; no corner or mode
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - timing models
      - ``ganga_cce_ss.lib``, ``ganga_cce_tt.lib``, ``ganga_cce_ff.lib``
-     - ``write_timing_model`` in the functional mode, one openroad session for each corner with only that corner's
-       libraries loaded, on the final database with its SPEF and propagated clocks. ``VDD`` and ``VSS`` are supply
-       pins at the corner's voltage.
+     - ``views/a0/``, ``views/b1/`` (committed) and ``build/views/VARIANT/``
+     - one corner each (SS, TT, FF, conditions below), the functional mode (``scan_en`` and ``scan_mode`` at 0), the
+       RC of the flow's one OpenRCX extraction, propagated clocks; ``VDD`` and ``VSS`` are supply pins at the
+       corner's voltage
+     - ``write_timing_model``, one openroad session for each corner with only that corner's libraries loaded, on the
+       final database with its SPEF
    * - netlist
      - ``ganga_cce.v``
-     - a copy of the flow's final netlist, flat, with scan chains and spare cells, without filler, tap and decap cells
+     - ``build/views/VARIANT/``
+     - the flat final netlist with scan chains and spare cells, without filler, tap and decap cells; no corner or mode
+     - a copy of the flow's final netlist
    * - parasitics
      - ``ganga_cce_ss.spef``, ``ganga_cce_tt.spef``, ``ganga_cce_ff.spef``
+     - ``build/views/VARIANT/``
+     - the RC of the one extraction, the same in each file (below); no mode
      - the flow's OpenRCX extraction of the final database, one file under each corner's name
    * - constraints
      - ``func.sdc``, ``shift.sdc``, ``timing_model.sdc``
+     - ``build/views/VARIANT/``
+     - the functional and shift modes; no corner (the same constraints serve every corner)
      - copies of each mode's constraints, and the functional constraints without ``set_driving_cell``, from which the
        timing models are written
 
@@ -369,10 +392,13 @@ How B1 is applied to A0:
    again with them. New VIA12s land only inside their pins (M1 is the router's via-in-pin layer). The router's checker
    reads the written-back database, and nets that a marker names are routed again in a further session.
 3. The router's via-in-pin test lets a few new landings reach past the end of a pin's short horizontal bar next to the
-   cell's side. ``flow/b1_landings.tcl`` moves each such via along its M2 track into its pin, writes back the old
-   wires of any net that the router's checker then marks, and routes the nets left again with those pin ends closed
-   by M1 obstructions. Each A0 landing that the new route no longer uses then stays as an M1 patch, so that M1 keeps
-   A0's drawing. The result is extracted on a written copy and the changed paths are timed at SS and FF; the script
+   cell's side. ``flow/b1_landings.tcl`` moves each such via along its M2 track into its pin, but only to a place
+   where the moved M2 and cut keep the kit's M2 and V1 rules to every shape of another net around them, the router's
+   patches included. It checks windows around the moves with the router's checker in passes whose tile edges differ,
+   writes back the old wires of any net that a standing marker names, and routes the nets left again with those pin
+   ends closed by M1 obstructions. Each A0 landing that the new route no longer uses then stays as an M1 patch, so
+   that M1 keeps A0's drawing. The script then checks every net that B1 changed in the same way and stops if a marker
+   stands. The result is extracted on a written copy and the changed paths are timed at SS and FF; the script
    stops if a path misses, if a clock net's wires changed or if an antenna rule breaks. It writes the nets whose M1
    items changed, which ``make b1-except`` puts into the frozen check's exceptions.
 4. The flow's final report and GDS step then finish the variant ``b1`` as they finish A0: fill stays as in A0.

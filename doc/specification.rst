@@ -1041,8 +1041,13 @@ the XOR*), where the router landed VIA12s past the ends of M1 pins and the XOR f
 (*Clean rebuild of A0, and B1 with its landings kept*) held new landings inside their pins and kept A0's unused
 landings, which left 27 pieces, each a VIA12 at the end of a pin's short horizontal bar near the cell's side, where the
 router's via-in-pin test measures only the horizontal overreach. The change script now moves such vias along their M2
-track into the pin, or routes their nets again with those pin ends closed. The release run (run r11, *Release 1.0:
-both revisions from a clean checkout*) made every run below, the layout runs on that script's build.
+track into the pin, but only to a place where the moved M2 and cut keep the kit's M2 and V1 rules to every shape of
+another net around them, or routes their nets again with those pin ends closed. The release run of 1.0 (run r11,
+*Release 1.0: both revisions from a clean checkout*) failed sign-off's routing check on one such move, whose marker the
+script's own check had left out near the router checker's tile edges. The script now checks the moves, and at its end
+every net that it changed, with the checker in passes whose tile edges differ, and drops a marker as false only where
+another pass that lies clear of its edges does not report it (run r12, *B1's landings checked where the checker sees
+them*). The release run of 1.1 (run r13, *Release 1.1*) made every run below, the layout runs on that script's build.
 
 .. list-table::
    :header-rows: 1

@@ -36,4 +36,4 @@ ganga_cce_b1,power_mw,156.396
 ganga_cce_b1,setup_slack_ns,0.014043
 ganga_cce_b1,synth_cells,65307
 ganga_cce_b1,timed_endpoints,44118
-ganga_cce_b1,wire_length_um,555873
+ganga_cce_b1,wire_length_um,555870
