@@ -406,13 +406,15 @@ How B1 is applied to A0:
    freezes placement, base layers, clock tree, pins, pin order and outline from A0's final database; ``make xor``
    compares B1's GDS with A0's layer by layer and fails on any difference in the device layers, the contacts or M1.
 
-In the release run (run r11) the change took ``spare_flop_30`` for the flag, routed 52 changed and 45 crossing nets
-in two sessions, changed no clock net, and left every changed path met at SS and FF without a hold buffer; the index
-loop keeps 199.2 ps of setup slack at SS. The landing stage moved 23 of 27 new landings into their pins and routed the
-other 4 nets again, so no new landing reaches past its pin, and 379 unused A0 landings stay as M1 patches. The table
-of the changed paths is in the *Ganga-CCE specification*, section *B1 revision*.
+In the release run of 1.1 (run r14) the change took ``spare_flop_30`` for the flag, routed 52 changed nets and their
+crossing nets in two sessions, changed no clock net, and left every changed path met at SS and FF without a hold
+buffer; the index loop keeps 199.2 ps of setup slack at SS. The landing stage moved 21 of 27 new landings into their
+pins, found no clear place for 5 (among them the one that failed release 1.0's routing check) and routed those 5 nets
+again with their pin ends closed, so no new landing reaches past its pin, and 377 unused A0 landings stay as M1
+patches. The route check of the 99 nets that B1 changed left no marker standing. The table of the changed paths is in
+the *Ganga-CCE specification*, section *B1 revision*.
 
-B1 is not signed off, and its views (``build/views/b1``, run r11) are for trial integration only: sign-off's routing
-check finds one corner-spacing marker on M2 at a VIA12 that the landing stage moved, which the stage's own check had
-left out as one of the checker's false markers near its tile lines. Every other check passes, among them the frozen
-check with the change script's 90 nets as exceptions, and the XOR shows devices, contacts and M1 identical to A0's.
+B1 is signed off in release 1.1 (run r14, commit 14d4f3e): its whole sign-off run ended SIGNOFF PASS and its
+``--release`` run SIGNOFF PASS, among them routing, DRC and LVS clean, frozen with the change script's 90 nets as
+exceptions, and rebuilt with its committed views in ``views/b1``. The XOR shows devices, contacts and M1 identical to
+A0's. B1's views may be read for integration as A0's are.

@@ -926,7 +926,7 @@ Timing of the changed paths
 
 B1 is judged against the A0 targets: a clock of 0.833 ns, 25 ps of setup uncertainty, 8 ps of hold uncertainty and 5%
 OCV, in both modes and at every corner, with the parasitics extracted from the B1 routing. The index loop must keep at
-least 60 ps of setup slack at SS. In A0 it has 243.3 ps (``make timing-final`` on run r05, design review R11). B1 adds
+least 60 ps of setup slack at SS. In A0 it had 243.3 ps on run r05 (design review R11) and has 197.3 ps in the release run of 1.1 (``make timing-final``, run r14). B1 adds
 no cell to the loop, but new wires pass near it, so its slack is measured again.
 
 The new paths end at F1 on an ungated leaf, at ``response_read_data[2]`` on a leaf of ``u_response_gate`` and at
@@ -945,8 +945,8 @@ status register's cluster. A budgeted buffer is connected only where the script'
 of S10 from ``rst_n_sync``, at the input of S9 from ``~stage_drop_pulse`` or between S11 and S12. The script stops with
 an error if a path still misses with its budget used. The other paths pass at least five gates, start and end on F1, or
 are longer than the A0 path that they replace. The change script measures the B1 figures of this table on B1's own
-extraction; those below are from the release run (run r11, commit be06a2d), which needed none of the budgeted hold
-buffers.
+extraction; those below are from the release run of 1.1 (run r14, commit 14d4f3e), which needed none of the budgeted
+hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -959,13 +959,13 @@ buffers.
    * - index loop, the D7 and D8 index registers to themselves
      - none added
      - none
-     - at least 60 ps; B1 199.2 ps (A0 197.3 ps, ``make timing-final``, run r07)
+     - at least 60 ps; B1 199.2 ps (A0 197.3 ps, ``make timing-final``, run r14)
      - 19.5 ps
    * - ``feedback_d6_cut`` to ``feedback_d7_cut``
      - at most 3 (C1, C2, and C3 or an ``AND2x2``), at least 1 (an ``AND2x2``)
      - none
-     - 514.1 ps
-     - 52.8 ps
+     - 513.2 ps
+     - 52.7 ps
    * - command register to the flag
      - at most 8 (S1, S3, S4, S5, S7, S8, S9, S10), at least 5 (S6 to S10)
      - none
@@ -1047,7 +1047,7 @@ another net around them, or routes their nets again with those pin ends closed. 
 script's own check had left out near the router checker's tile edges. The script now checks the moves, and at its end
 every net that it changed, with the checker in passes whose tile edges differ, and drops a marker as false only where
 another pass that lies clear of its edges does not report it (run r12, *B1's landings checked where the checker sees
-them*). The release run of 1.1 (run r13, *Release 1.1*) made every run below, the layout runs on that script's build.
+them*). The release run of 1.1 (run r14, *Release 1.1: both revisions from a clean checkout*) made every run below, the layout runs on that script's build.
 
 .. list-table::
    :header-rows: 1

@@ -185,3 +185,47 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,307 (patched RTL)
      - n/a
      - r11-release
+   * - r12 B1
+     - 2dd73ea (B1 on r11's A0)
+     - B1 database, GDS, whole sign-off of B1, XOR against A0, views; the route check on r11's B1
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off (routing failed only on the stale pending row); route check: r11's marker on r11's B1, none on r12's
+     - 65,307 (patched RTL)
+     - n/a
+     - r12-b1-landing-check
+   * - r13
+     - 4ae0e19, 14d4f3e (first release run of 1.1)
+     - cut off by the machine's shutdown during B1's sign-off run; its build and logs were lost, and no figure is taken from it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r14-release
+   * - r14
+     - 14d4f3e (release run of 1.1 from an empty build folder, A0)
+     - GDS of ``eco`` (A0), whole sign-off and ``--release``, own checks, index loop, views
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off
+     - 65,456
+     - 8,770 with scan
+     - r14-release
+   * - r14 B1
+     - 14d4f3e (release run of 1.1, B1 on r14's A0)
+     - B1 database, GDS, whole sign-off and ``--release`` of B1, XOR against A0, views
+     - +14.0
+     - 0.000
+     - +5.9 ps (FF)
+     - 0
+     - none at sign-off; route check: none standing of 631 on 99 nets; XOR: devices, contacts and M1 unchanged
+     - 65,307 (patched RTL)
+     - n/a
+     - r14-release

@@ -101,8 +101,14 @@ against itself, 74 corner spacings and 28 end-of-line keepouts between two nets,
 passes 1 and 2 alone, 24 markers stood: 23 lay near pass 1's edges in one axis and pass 2's in the other, and passes 3
 and 4 settled them.
 
-A 4 um window around the moved via, as the landing stage now checks it, gave the marker in all four passes, and the
-stage's ``marked_nets`` named ``net8062`` for its old wires.
+How it ran: passes 1 and 2 were run by ``route_check`` itself, which then stopped on a fault in its own verdict step
+(a variable read from the wrong frame); passes 3 and 4 were run by ``flow/b1_check.tcl`` on the 17 windows that the
+committed ``markers_again`` gives, and the verdict above is that of the committed ``route_verdicts`` run by
+``tclsh`` on the four passes' reports. The pass script has not changed since. Run r11's B1 database was then
+overwritten by this run's build, so ``make b1-route-check`` as committed has not run on it in one piece.
+
+A 4 um window around the moved via, as the landing stage now checks it, run through the committed ``route_check`` and
+``marked_nets``, gave the marker in all four passes, and ``marked_nets`` named ``net8062`` for its old wires.
 
 B1 built again
 --------------
@@ -142,5 +148,5 @@ Sign-off
 ``make signoff-b1 SIGNOFF_JOBS=6`` on this build, 07:16 to 07:53, with ``signoff/pending`` still holding run r11's
 routing row: SIGNOFF FAIL with 29 checks passed, and routing failed only because nothing failed under that row
 ("nothing fails under the pending row ...: remove the row"). Sign-off's routing check found no marker on B1; rebuilt,
-frozen (13 items), lvs, drc, slack (48 items), ir, power and mutants passed. The row was removed, and run r13, the
+frozen (13 items), lvs, drc, slack (48 items), ir, power and mutants passed. The row was removed, and run r14, the
 release run of 1.1, judges B1 again with ``--release``.

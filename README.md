@@ -11,55 +11,56 @@ database; B1 is its metal-only revision from spare cells, which adds the cut-lim
 
 ## Targets and results
 
-Every figure comes from run r11 (`runs/r11-release.rst`), the release run: one `make -k signoff` from a clean
-checkout of commit be06a2d (the frozen exceptions of 81f258c) into an empty build folder, with both whole sign-off runs (sign-off 1.6d, `--record`,
-figures in `runs/signoff.csv`) and the own checks on the same databases.
+Every figure comes from run r14 (`runs/r14-release.rst`), the release run of 1.1: a clean checkout of commit 14d4f3e
+into an empty build folder and one `make -k -j4 release`, with both whole sign-off runs (sign-off 1.6d, `--record`,
+figures in `runs/signoff.csv`), both `--release` runs and the own checks on the same databases. A0's figures equal
+release 1.0's (run r11) to the last digit.
 
 | Target | Limit | A0 | B1 | From |
 |---|---|---|---|---|
-| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | setup +14.0 ps at SS | sign-off `slack` |
-| Scan shift clock | 100 MHz | setup +573.1 ps at SS | met (sign-off `slack`, 48 of 48) | sign-off `slack` |
+| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | +14.0 ps at SS | sign-off `slack` |
+| Scan shift clock | 100 MHz | setup +573.1 ps at SS | met (48 of 48) | sign-off `slack` |
 | Hold | no negative slack | +5.9 ps at FF | +5.9 ps at FF | sign-off `slack` |
-| Index loop | at least 60 ps of setup slack at SS | 197.3 ps (run r07, `make timing-final`; not run in r11) | 199.2 ps (the change script) | |
+| Index loop | at least 60 ps of setup slack at SS | 197.3 ps (`make timing-final`) | 199.2 ps (the change script) | |
 | Descriptor throughput | `desc + allowed_stall` at least 1,000 per kcycle | 975.34 + 24.66 | 975.34 + 24.66 | sign-off `goals` |
 | Queue events | 1,000 per kcycle | 1,000 | 1,000 | sign-off `goals` |
 | Verdict latency | at most 13 cycles | 12 | 12 | sign-off `goals` |
-| Coverage | 90% of lines and branches | 99.5%, 98.8% | passes | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 99.5%, 98.8% | 99.5%, 98.9% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Cells | about 50,000 (at most 150,000 synthesized) | 65,433 synthesized, and 23 macros | A0's, 21 spares connected | sign-off `size` |
 | Outline | 3:2, die at most 32,125 um2 | 219.51 x 146.34 um (32,123 um2) | A0's | sign-off `placement`, `frozen` |
 | Starting utilization | 52% | 54.21% final with taps | A0's cells | `make check-utilization` |
 | SLVT share | at most 35% of cells | 10.75% final, 15.34% synthesized | A0's cells | `make check-slvt` |
 | Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps, 51.1 ps | A0's tree | `make check-clock-tree` |
-| Port registers | within 30 ps of the mean arrival | worst +15.6 ps; sign-off port skew 14.1 ps | passes | `make check-clock-tree`, sign-off `clocks` |
+| Port registers | within 30 ps of the mean arrival | worst +15.6 ps | passes | `make check-clock-tree`, sign-off `clocks` |
 | Clock slew | 60 ps at TT | 47.4 ps | passes | sign-off `clocks` |
 | Signal slew | 0.32 ns at SS | no pin over | no pin over | sign-off `electrical` |
 | Spare cells | at least 1,000 over the core, 32 scan flops | 1,130 gates, 32 scan flops, 113 ties | 21 of them used | `make check-spares`, the change script |
 | Scan chains | 8 in `clk`, 1 in `hclk` | 8 of 1,236 flops, 1 of 84, shifted through | | `make scan-shift` |
-| Static IR drop | 2% per rail | 1.43% VSS, 1.26% VDD (macros at their views' power); 1.31%, 1.27% at the budget's | passes (A0's cells) | sign-off `ir`, `make check-ir` |
-| Routing, DRC, LVS | clean | clean | **1 corner-spacing marker on M2** (open); DRC clean, LVS clean | sign-off `routing`, `drc`, `lvs` |
-| Metal-only change | devices, contacts and M1 unchanged | | devices, contacts and M1 identical to A0; frozen passes | `make xor`, sign-off `frozen` |
-| Power | | 156.4 mW at the workload (132.1 mW macros) | 156.4 mW | sign-off `power` |
+| Static IR drop | 2% per rail | 1.43% VSS, 1.26% VDD (macros at their views' power); 1.31%, 1.27% at the budget's | 1.43% on the worse rail | sign-off `ir`, `make check-ir` |
+| Routing, DRC, LVS | clean | clean | clean; no marker stands in the route check of the 99 nets B1 changed | sign-off `routing`, `drc`, `lvs` |
+| Metal-only change | devices, contacts and M1 unchanged | | devices, contacts and M1 identical; the 90 M1 nets are exactly `frozen`'s exceptions | `make xor`, sign-off `frozen` |
+| Hand-off views | committed views equal the built ones | abstract, Liberty SS/TT/FF | abstract, Liberty SS/TT/FF | sign-off `rebuilt` |
+| Power | | 156.4 mW at the workload (132.1 mW macros) | 156.4 mW (132.1 mW macros) | sign-off `power` |
 
 ## Signed off and open
 
-A0 is signed off: its whole sign-off run in run r11 ended SIGNOFF PASS with 27 checks passed, and every own check
-passes on the same database, each rejecting its bad input. B1 is not signed off. Its whole sign-off run in run r11 ended SIGNOFF FAIL, with 27 checks passed and routing failed: sign-off's routing check
-finds one corner-spacing marker on M2, between `u_limiter/bank_read_data[551]` and `u_limiter/u_crossbar/net8062`,
-at a VIA12 that the landing stage moved 18 nm along its M2 track into its pin. The stage's own route check leaves out
-markers within 45 nm of its 3.99 um tile lines as false, and this one lies 32 nm from such a line. Every other check
-passes, among them frozen on the 90 nets whose M1 items the change script changes, and the XOR shows devices,
-contacts and M1 identical to A0's. The marker is the one row of `signoff/pending`; B1 must be built again with the
-moved vias checked in windows that no tile line crosses near them.
+Release 1.1 (commit 14d4f3e, run r14) is signed off on both revisions. A0 ends SIGNOFF PASS with 29 checks and
+`--release` PASS with 30; B1 ends SIGNOFF PASS with 30 checks and `--release` PASS with 31 (`antenna`, `levels` and
+`faults` do not apply to this block, and `frozen` to A0). `signoff/pending` is empty. The committed views equal the
+ones the run built (`rebuilt` passes on both revisions), and `make a0` at 14d4f3e rebuilds nothing.
+
+The RTL was frozen at commit a856a2a. The one RTL change since is B1's patch (`eco/b1/rtl.patch`, applied by
+`make b1-src`): the feedback cut limit and the sticky sample drop flag, which the customer's incast qualification asked
+for; A0's RTL is unchanged.
 
 Open, with its reason:
 
-- The index loop's slack was last measured on A0 by `make timing-final` in run r07 (197.3 ps); run r11 did not run
-  it, and sign-off's setup slack (+14.0 ps over every path) covers the loop. B1's change script measures it on B1.
 - 20 hold buffers from A0's ECO stage went in before the new clock nets were extracted, and the extracted result may
   not need them all. 4,768 hold buffers came from the tree.
-- The ECO stage's route check (`drt::check_drc`) reports false markers along its 3.99 um tile lines and leaves out
-  markers within 45 nm of one; sign-off's routing check judges the result.
+- A0's ECO stage checks its route with the router's checker in one pass and leaves out markers within 45 nm of its
+  3.99 um tile edges; sign-off's routing check judges the result. B1's stages use the check in passes whose tile edges
+  differ (`route_check`), which leaves no marker out unseen; moving A0's stage onto it would change A0's stage key.
 - Mutant survivors that no test can catch, with the proof of each in the design review (*Mutation survivors*): the
   pending-allocation table's reset write address, the timer shifter's terms above 23 and `rst_n_sync` in the command
   path's reset.
@@ -68,15 +69,17 @@ Open, with its reason:
 The long status of each run is in `runs/` (`runs/index.rst` lists them), and the integration notes are in
 `doc/integration.rst`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is made from commit 81f258c: run r11 started from a clean checkout of be06a2d, whose checkout moved to
-81f258c before any step read the files that differ (only B1's frozen exceptions and documents), and every stage key is
-the same at both. `signoff run signoff/ganga_cce.toml --release` on A0's database ended SIGNOFF PASS with 28 checks
-passed. A0 is released signed off. B1 is in the release as built by run r11 and not signed off, with its one routing
-marker open; its `--release` run was stopped once its whole sign-off run had failed routing. Both revisions' GDS,
-netlists, SPEF, LEF and Liberty at SS, TT and FF come from `make views` and `make views VARIANT=b1` in
-`build/views/eco` and `build/views/b1`.
+| Release | Commit | Run | A0 | B1 |
+|---|---|---|---|---|
+| 1.1 | 14d4f3e | r14 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+| 1.0 | 81f258c | r11 | SIGNOFF PASS, `--release` PASS | built, not signed off (one routing marker) |
+
+Each release's abstract and timing models at SS, TT and FF are committed in `views/a0` and `views/b1` (`views/BUILT`
+names the command and commit that wrote them), and sign-off's `rebuilt` check compares them with the views that the
+run builds. GDS, netlists, SPEF and SDC are built by `make views` and `make views VARIANT=b1` into `build/views/eco`
+and `build/views/b1`, and are not committed.
 
 ## Tools
 
@@ -89,7 +92,8 @@ command, which is the project's sign-off. Only a run that ends in SIGNOFF PASS i
 | Command | Result |
 |---|---|
 | `make ci` | the test command: model tests; sign-off of lock, design, testbench, coverage and mutants; the four-state reset simulation and the frozen exception list, each with its bad input; the flow through global placement with its checks and their bad inputs, and `signoff run --early` |
-| `make -k -j4 signoff SIGNOFF_JOBS=6` | both revisions to GDS, the own checks, both whole sign-off runs with `--record`, the XOR and its bad input, the parts side by side (6 h 4 min from an empty build folder in run r11, with other runs beside it) |
+| `make -k -j4 signoff SIGNOFF_JOBS=6` | both revisions to GDS, the own checks and the index loop, both revisions' views, both whole sign-off runs with `--record` (which compare the committed views with the built ones), the XOR and its bad input, the parts side by side |
+| `make -k -j4 release SIGNOFF_JOBS=6` | `make signoff` and then `signoff run --release` on both revisions (run r14: 2 h 36 min from an empty build folder) |
 | `make a0`, `make eco` | A0's final database (the flow variant `eco`, the ECO stage on the base database, `A0_VARIANT`) |
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | the base flow's stages |
 | `make signoff-a0`, `make signoff-b1`, `make own-checks` | the parts of `make signoff` |
@@ -99,6 +103,8 @@ command, which is the project's sign-off. Only a run that ends in SIGNOFF PASS i
 | `make b1-except`, `make b1-except-check` | the frozen check's exceptions from B1's build, written into or compared with `signoff/ganga_cce_b1.toml` |
 | `make xor`, `make xor-bad` | B1's GDS against A0's, layer by layer; the check on A0 with one M1 shape moved |
 | `make views`, `make views VARIANT=b1` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/views/eco` and `build/views/b1` |
+| `make views-commit` | copies both revisions' LEF and Liberty into `views/a0` and `views/b1`, with `views/BUILT` |
+| `make b1-route-check` | B1's route check in passes with shifted tile edges, again on a finished B1 database; fails when a marker stands |
 | `make power-sources` | the bump model's feed points for sign-off |
 
 Every stage is keyed on the content of its inputs. Builds go to `build/`. The flow runs at `NUM_CORES` = 10 threads,
@@ -115,6 +121,7 @@ since the router's result depends on the count.
 | `flow/` | OpenROAD-flow-scripts configuration and the project's own stages (ECO, B1) |
 | `scripts/`, `mk/` | the own checks, the XOR, drop maps, and their make targets |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items (`pending`) |
+| `views/` | the committed hand-off views of both revisions (abstract, timing models) |
 | `doc/` | specification, interface, design review, integration notes |
 | `eco/` | B1's change to the RTL, model and testbench, as patches |
 | `runs/` | run table, run records, pictures and the sign-off figures |
