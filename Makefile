@@ -229,17 +229,20 @@ check-floorplan-bad: $(FLOORPLAN_STAGE)
 	grep -q "pin desc_valid is on the east edge" $(WORK)/check_floorplan_bad.log
 	grep -q "not M2 to M7" $(WORK)/check_floorplan_bad.log
 
-# the test command: sign-off of the sources, the model tests, the flow through global placement with its checks,
-# and the four-state reset simulation
+# the test command: sign-off of the sources of A0 and C0, the model tests, C0's clock-count test, the abstract
+# check's bad inputs, the flow through global placement with its checks, and the four-state reset simulation
 # The sources' checks run beside the flow, at 4 jobs next to its NUM_CORES threads.
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-sources ci-flow
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 ci-sources:
 	python3 -m pytest -q tests
 	signoff run signoff/ganga_cce.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) --no-print-directory reset-sim reset-sim-bad b1-except-bad
+	$(MAKE) --no-print-directory reset-sim reset-sim-bad b1-except-bad abstract-check-bad
+	$(MAKE) --no-print-directory c0-src
+	signoff run signoff/ganga_cce_c0.toml -j 4 --only lock,design,bench --out build/signoff-ci-c0
+	$(MAKE) --no-print-directory c0-clock-count
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci check-flow-bad

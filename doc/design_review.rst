@@ -255,6 +255,45 @@ build b1-4, which repeated each of them with the same outcome; B1 is not signed 
      - The specification states the exception and its reason, since a metal-only change can add no clock gate.
      - none needed. The flop's clock power is in the ``power`` check of sign-off on B1
 
+Revision C0
+-----------
+
+The plan's C0 section was reviewed once, by reading, before any C0 work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A macro clock pin on the ``ICGx1`` gate: 25 fF gives about 270 ps of transition at SS against the 60 ps clock
+       slew limit, a bank's two read pins exceed the gate's capacitance limit, and the resizer cannot upsize an
+       ``ICG*`` cell.
+     - high
+     - Every macro gate is an ``ICGx8DC`` LVT cell in ``cce_macro_clock_gate``, with its model in ``tb/cells``, hung on
+       the register tree where A0's macro buffer was.
+     - The own clock check on C0's tree (run r15: insertion 418.4 ps and skew 144.3 ps, failed, open) and sign-off's
+       clock slew at TT (not yet run on C0).
+   * - C2
+     - A gate shared by macros "always accessed together" loses writes: bank halves are written in D8 and D11, and a
+       way's tag write falls where its read enable is 0.
+     - high
+     - Each gate follows its own pin's port enable. The bank halves share only the read gate.
+     - B1's locked testbench on C0 (``make c0-bench``) and ``make c0-clock-count``, whose shared-way and shared-bank-
+       write copies fail (run r15).
+   * - C3
+     - 2,400 hold buffers cannot be met by restitching alone without cutting the tree's 12 ps hold margin, and a
+       gate hung a level later moves the macro-input class by hundreds.
+     - high
+     - Chains stitched after the tree, leaf by leaf, before hold repair, with the 12 ps margin kept and a target of
+       3,300.
+     - ``scripts/hold_classes.tcl`` on both tree databases: A0 4,768, C0 3,785 (scan 52), over the target and open
+       (run r15). Sign-off hold at FF and ``make scan-shift`` on C0 are not yet run.
+
 Mutation survivors
 ------------------
 

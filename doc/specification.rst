@@ -1064,3 +1064,108 @@ them*). The release run of 1.1 (run r14, *Release 1.1: both revisions from a cle
    * - the testbench patched for B1
      - the cases of the revision tables in the interface specification, in the ``regs``, ``egress``, ``limiter``,
        ``vectors``, ``forwarding``, ``core_reset`` and ``ahb_reset`` runs
+
+C0 revision
+-----------
+
+C0 is the all-layer revision for the chip's next tape-out. It has B1's function, A0's outline, pins and macro
+placement, and every macro clock pin is driven through a clock gate that opens only in the cycles in which that pin's
+own port reads or writes. A fakeram view charges 1.345 pJ on each edge of each clock pin whether the macro is accessed
+or not, so in A0 the 23 macros draw 132.1 mW of the block's 156.4 mW at SS (run r14). C0's sources are B1's patched
+sources with C0's change applied on top (``eco/c0/rtl.patch``, written by ``make c0-src`` into ``build/c0/src``). A0's
+and B1's sources, scripts and stage keys do not change.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each gate is an ``ICGx8DC_ASAP7_75t_L`` cell in the wrapper ``cce_macro_clock_gate``, with SE on ``scan_en``, so every
+gate is open in shift. A macro clock pin loads 25 fF, which the ``ICGx1`` gate of the register gates would drive with
+about 270 ps of transition at SS, and ``ICG*`` cells are kept from the resizer. The x8 gate drives one pin with about 30
+ps of transition at TT and two pins with about 55 ps, under the 60 ps clock slew limit. Two pins share a gate only where
+one signal enables both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Pins
+     - Gate
+     - Enable
+     - Stage
+   * - limiter bank, both halves (8 pairs of ``fakeregfile_64x64``)
+     - ``rclk`` of ``u_low`` and ``u_high``
+     - ``u_read_gate``
+     - ``bank_read_enable``, the bank's read request
+     - D4
+   * - limiter bank, low word
+     - ``wclk`` of ``u_low``
+     - ``u_low_write_gate``
+     - ``bank_low_write_enable``
+     - D8
+   * - limiter bank, high word
+     - ``wclk`` of ``u_high``
+     - ``u_high_write_gate``
+     - ``bank_high_write_enable``
+     - D11
+   * - flow table ways (4 ``fakeram7_256x34``)
+     - ``clk``
+     - ``u_clock_gate``
+     - the chip enable, lookup read or tag write of the way
+     - D1
+   * - rate table (``fakeram7_256x32``)
+     - ``clk``
+     - ``u_clock_gate``
+     - the chip enable, the descriptor's read or the bus access
+     - D7
+   * - queue state (``fakeregfile_128x64``)
+     - ``rclk``
+     - ``u_read_gate``
+     - ``e0_valid``
+     - e0
+   * - queue state
+     - ``wclk``
+     - ``u_write_gate``
+     - ``e4_valid``
+     - e4
+   * - staging ring (``fakeram7_64x256``)
+     - ``clk``
+     - ``u_clock_gate``
+     - the chip enable, a ring write or read
+     - frame builder
+
+That makes 32 gates. Every enable is the macro port's own enable pin at the same edge, decoded from registers by a few
+gates, and no cycle of latency is added. The gate's latch closes at the rising edge of its own clock, which comes one
+gate delay before the macro's, and the flow and sign-off time that edge as the gate's setup check. The bank read enables
+are the latest, since they carry the D4 arbitration between descriptor, feedback and background scan. On the tree's
+database of run r15 the worst of them had 15.4 ps of setup slack at SS on placement parasitics, and no enable was moved
+a stage earlier. Should routing take that margin, the bank read enable is the one to compute in D3 from the lookup's
+registers.
+
+Clock tree and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/c0_cts.tcl`` is A0's tree script with two changes. The macro gates leave the clock nets before the tree is built
+and hang afterwards, beside their macro's clock pins, on the net that feeds the nearest leaf buffer, where A0 had a
+``BUFx12f``. A gate whose macro clock then comes after the registers of that leaf at FF is fed from one level higher.
+Late register gates that share a net get a ``BUFx12f`` of their own at their centre, fed from the gate tap, before the
+delay buffers of A0's balance loop.
+
+``flow/c0_scan_stitch.tcl`` stitches the chains once no register moves to another leaf, before hold repair, spare flops
+included. The ``clk`` leaves are taken by the x of their registers and cut into eight chains of near equal length, and
+the ``hclk`` flops make the ninth chain. Inside a chain the leaves follow in order of falling clock arrival at FF, so no
+shift path goes to a later leaf, and the flops of a leaf follow their nearest neighbour. The script stops with an error
+if a hop goes to a later leaf.
+
+Budgets
+~~~~~~~
+
+The specification's limits for C0 are A0's with two goals of its own: power at most 100 mW and standard-cell area at
+most 9,400 um2, both at SS. Hold buffers are budgeted at 3,300 in all, counted by class by
+``scripts/hold_classes.tcl`` on the tree's database. The clock budgets are A0's (see Clock tree).
+
+The macro power follows from the access rates of the workload. A clock pin that runs every cycle draws 3.23 mW at 1.2
+GHz. On the workload each limiter bank half reads in 0.248 of the cycles and writes in about 0.122, the ways and the
+rate table are accessed in 0.97 to 0.98, the queue state reads and writes every cycle, and the staging ring is accessed
+in 0.05 (``make c0-clock-count``). The 40 clock pins then run 12.9 pin-cycles per cycle against A0's 40, which puts the
+macros' clock power near 42 mW against A0's 129 mW, and the block near 70 mW. This is an estimate from the views'
+charge per edge. The budget is judged by sign-off's power check on C0's routed database.

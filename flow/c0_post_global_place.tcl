@@ -1,0 +1,2 @@
+set flow_scripts [file dirname [file normalize [info script]]]
+source $flow_scripts/spares.tcl

@@ -5,43 +5,49 @@ carries 16 copies. On the egress side it samples one queue event per cycle over 
 congestion notification messages. On the ingress side it parses notifications from the fabric, keeps a rate limiter for
 each active flow and returns a verdict for one descriptor per cycle: pass, or the cycle at which the frame becomes
 eligible. It is one flat ASAP7 block, `ganga_cce`, at 1.2 GHz with 23 fakeram macros. A0 is the first tape-out
-database; B1 is its metal-only revision from spare cells, which adds the cut-limit clamp and the sample drop flag.
+database; B1 is its metal-only revision from spare cells, which adds the cut-limit clamp and the sample drop flag. C0 is
+the all-layer revision for the next tape-out: B1's function on A0's outline and pins, with every macro clock pin behind a
+clock gate of its own port's enable and the scan chains stitched after the clock tree. C0 is in progress and not signed
+off.
 
 ![routed layout of A0 (run r07) with its clock trunk (blue) and tree (red)](runs/layout.png)
 
 ## Targets and results
 
-Every figure comes from run r14 (`runs/r14-release.rst`), the release run of 1.1: a clean checkout of commit 14d4f3e
+A0's and B1's figures come from run r14 (`runs/r14-release.rst`), the release run of 1.1: a clean checkout of commit 14d4f3e
 into an empty build folder and one `make -k -j4 release`, with both whole sign-off runs (sign-off 1.6d, `--record`,
 figures in `runs/signoff.csv`), both `--release` runs and the own checks on the same databases. A0's figures equal
 release 1.0's (run r11) to the last digit.
 
-| Target | Limit | A0 | B1 | From |
-|---|---|---|---|---|
-| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | +14.0 ps at SS | sign-off `slack` |
-| Scan shift clock | 100 MHz | setup +573.1 ps at SS | met (48 of 48) | sign-off `slack` |
-| Hold | no negative slack | +5.9 ps at FF | +5.9 ps at FF | sign-off `slack` |
-| Index loop | at least 60 ps of setup slack at SS | 197.3 ps (`make timing-final`) | 199.2 ps (the change script) | |
-| Descriptor throughput | `desc + allowed_stall` at least 1,000 per kcycle | 975.34 + 24.66 | 975.34 + 24.66 | sign-off `goals` |
-| Queue events | 1,000 per kcycle | 1,000 | 1,000 | sign-off `goals` |
-| Verdict latency | at most 13 cycles | 12 | 12 | sign-off `goals` |
-| Coverage | 90% of lines and branches | 99.5%, 98.8% | 99.5%, 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Cells | about 50,000 (at most 150,000 synthesized) | 65,433 synthesized, and 23 macros | A0's, 21 spares connected | sign-off `size` |
-| Outline | 3:2, die at most 32,125 um2 | 219.51 x 146.34 um (32,123 um2) | A0's | sign-off `placement`, `frozen` |
-| Starting utilization | 52% | 54.21% final with taps | A0's cells | `make check-utilization` |
-| SLVT share | at most 35% of cells | 10.75% final, 15.34% synthesized | A0's cells | `make check-slvt` |
-| Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps, 51.1 ps | A0's tree | `make check-clock-tree` |
-| Port registers | within 30 ps of the mean arrival | worst +15.6 ps | passes | `make check-clock-tree`, sign-off `clocks` |
-| Clock slew | 60 ps at TT | 47.4 ps | passes | sign-off `clocks` |
-| Signal slew | 0.32 ns at SS | no pin over | no pin over | sign-off `electrical` |
-| Spare cells | at least 1,000 over the core, 32 scan flops | 1,130 gates, 32 scan flops, 113 ties | 21 of them used | `make check-spares`, the change script |
-| Scan chains | 8 in `clk`, 1 in `hclk` | 8 of 1,236 flops, 1 of 84, shifted through | | `make scan-shift` |
-| Static IR drop | 2% per rail | 1.43% VSS, 1.26% VDD (macros at their views' power); 1.31%, 1.27% at the budget's | 1.43% on the worse rail | sign-off `ir`, `make check-ir` |
-| Routing, DRC, LVS | clean | clean | clean; no marker stands in the route check of the 99 nets B1 changed | sign-off `routing`, `drc`, `lvs` |
-| Metal-only change | devices, contacts and M1 unchanged | | devices, contacts and M1 identical; the 90 M1 nets are exactly `frozen`'s exceptions | `make xor`, sign-off `frozen` |
-| Hand-off views | committed views equal the built ones | abstract, Liberty SS/TT/FF | abstract, Liberty SS/TT/FF | sign-off `rebuilt` |
-| Power | | 156.4 mW at the workload (132.1 mW macros) | 156.4 mW (132.1 mW macros) | sign-off `power` |
+C0's column comes from run r15 (`runs/r15-c0-tree-trials.rst`), which built C0 through the clock tree and its repair
+at the record's commit, with placement parasitics. Where it says open, C0 has no figure yet.
+
+| Target | Limit | A0 | B1 | C0 (r15, tree stage) | From |
+|---|---|---|---|---|---|
+| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | +14.0 ps at SS | setup +1.1 ps at SS (placement parasitics); open at sign-off | sign-off `slack` |
+| Scan shift clock | 100 MHz | setup +573.1 ps at SS | met (48 of 48) | open | sign-off `slack` |
+| Hold | no negative slack | +5.9 ps at FF | +5.9 ps at FF | +7.5 ps at FF (placement parasitics); open at sign-off | sign-off `slack` |
+| Index loop | at least 60 ps of setup slack at SS | 197.3 ps (`make timing-final`) | 199.2 ps (the change script) | open | |
+| Descriptor throughput | `desc + allowed_stall` at least 1,000 per kcycle | 975.34 + 24.66 | 975.34 + 24.66 | 975.34 + 24.66 (B1's bench) | sign-off `goals` |
+| Queue events | 1,000 per kcycle | 1,000 | 1,000 | 1,000 (B1's bench) | sign-off `goals` |
+| Verdict latency | at most 13 cycles | 12 | 12 | 12 (B1's bench) | sign-off `goals` |
+| Coverage | 90% of lines and branches | 99.5%, 98.8% | 99.5%, 98.9% | 99.5%, 98.9% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Cells | about 50,000 (at most 150,000 synthesized) | 65,433 synthesized, and 23 macros | A0's, 21 spares connected | 65,362 synthesized, 32 macro clock gates | sign-off `size` |
+| Outline | 3:2, die at most 32,125 um2 | 219.51 x 146.34 um (32,123 um2) | A0's | A0's floorplan script; abstract check open | sign-off `placement`, `frozen` |
+| Starting utilization | 52% | 54.21% final with taps | A0's cells | open | `make check-utilization` |
+| SLVT share | at most 35% of cells | 10.75% final, 15.34% synthesized | A0's cells | open | `make check-slvt` |
+| Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps, 51.1 ps | A0's tree | 418.4 ps, 144.3 ps on the tree (fails) | `make check-clock-tree` |
+| Port registers | within 30 ps of the mean arrival | worst +15.6 ps | passes | 38 over 30 ps on the tree (fails) | `make check-clock-tree`, sign-off `clocks` |
+| Clock slew | 60 ps at TT | 47.4 ps | passes | open | sign-off `clocks` |
+| Signal slew | 0.32 ns at SS | no pin over | no pin over | open | sign-off `electrical` |
+| Spare cells | at least 1,000 over the core, 32 scan flops | 1,130 gates, 32 scan flops, 113 ties | 21 of them used | A0's spare script, on chains; check open | `make check-spares`, the change script |
+| Scan chains | 8 in `clk`, 1 in `hclk` | 8 of 1,236 flops, 1 of 84, shifted through | 1,237, 7 of 1,236, 1 of 84, leaf by leaf; shift open | | `make scan-shift` |
+| Static IR drop | 2% per rail | 1.43% VSS, 1.26% VDD (macros at their views' power); 1.31%, 1.27% at the budget's | 1.43% on the worse rail | open | sign-off `ir`, `make check-ir` |
+| Routing, DRC, LVS | clean | clean | clean; no marker stands in the route check of the 99 nets B1 changed | open (not routed) | sign-off `routing`, `drc`, `lvs` |
+| Metal-only change | devices, contacts and M1 unchanged | | devices, contacts and M1 identical; the 90 M1 nets are exactly `frozen`'s exceptions | does not apply | `make xor`, sign-off `frozen` |
+| Hand-off views | committed views equal the built ones | abstract, Liberty SS/TT/FF | abstract, Liberty SS/TT/FF | open | sign-off `rebuilt` |
+| Power | at most 100 mW for C0 | 156.4 mW at the workload (132.1 mW macros) | 156.4 mW (132.1 mW macros) | open; estimate near 70 mW from the access rates (limit 100 mW) | sign-off `power` |
 
 ## Signed off and open
 
@@ -54,7 +60,21 @@ The RTL was frozen at commit a856a2a. The one RTL change since is B1's patch (`e
 `make b1-src`): the feedback cut limit and the sticky sample drop flag, which the customer's incast qualification asked
 for; A0's RTL is unchanged.
 
+C0 (run r15) passes B1's locked testbench unchanged with B1's figures, and its own clock-count test shows every macro
+clock edge matching an access of its own port. Coverage and mutants equal A0's. Its flow reaches the clock tree and hold
+repair, and stops there: the tree fails the clock budgets, 25 macro clock pins come later than A0's at FF, and 3,785 hold
+buffers stand against the 3,300 budget. C0 is not routed, not signed off and has no views; release 1.2 is not made.
+
 Open, with its reason:
+
+- C0's tree: insertion 418.4 ps and skew 144.3 ps against 350 and 80 ps, and port registers up to 69 ps from the mean,
+  whose cause run r15 did not find. Then routing, sign-off and `--release` of C0 with `--record`, its views in
+  `views/c0` and their `[[rebuilt]]` entries, the abstract check on them, its own layout checks and scan shift, C0's
+  power by group, and release 1.2.
+- C0's functional hold class (3,404) is mostly input ports held by their minimum input delay of 0 from the registers'
+  mean arrival with the tree's 12 ps margin, and paths into macro pins through logic (run r15).
+- `flow/c0_cts.tcl` and `flow/c0_scan_stitch.tcl` repeat A0's `flow/cts.tcl` and `flow/scan_stitch.tcl` with C0's
+  changes, since editing A0's scripts would change A0's stage keys.
 
 - 20 hold buffers from A0's ECO stage went in before the new clock nets were extracted, and the extracted result may
   not need them all. 4,768 hold buffers came from the tree.
@@ -71,10 +91,11 @@ The long status of each run is in `runs/` (`runs/index.rst` lists them), and the
 
 ## Releases
 
-| Release | Commit | Run | A0 | B1 |
-|---|---|---|---|---|
-| 1.1 | 14d4f3e | r14 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
-| 1.0 | 81f258c | r11 | SIGNOFF PASS, `--release` PASS | built, not signed off (one routing marker) |
+| Release | Commit | Run | A0 | B1 | C0 |
+|---|---|---|---|---|---|
+| 1.2 | not made | | | | open (run r15 reached the tree) |
+| 1.1 | 14d4f3e | r14 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS | |
+| 1.0 | 81f258c | r11 | SIGNOFF PASS, `--release` PASS | built, not signed off (one routing marker) | |
 
 Each release's abstract and timing models at SS, TT and FF are committed in `views/a0` and `views/b1` (`views/BUILT`
 names the command and commit that wrote them), and sign-off's `rebuilt` check compares them with the views that the
@@ -91,7 +112,7 @@ command, which is the project's sign-off. Only a run that ends in SIGNOFF PASS i
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests; sign-off of lock, design, testbench, coverage and mutants; the four-state reset simulation and the frozen exception list, each with its bad input; the flow through global placement with its checks and their bad inputs, and `signoff run --early` |
+| `make ci` | the test command: model tests; sign-off of lock, design, testbench, coverage and mutants on A0, and of lock, design and testbench on C0; C0's clock-count test; the four-state reset simulation, the frozen exception list and the abstract check, each with its bad input; the flow through global placement with its checks and their bad inputs, and `signoff run --early` |
 | `make -k -j4 signoff SIGNOFF_JOBS=6` | both revisions to GDS, the own checks and the index loop, both revisions' views, both whole sign-off runs with `--record` (which compare the committed views with the built ones), the XOR and its bad input, the parts side by side |
 | `make -k -j4 release SIGNOFF_JOBS=6` | `make signoff` and then `signoff run --release` on both revisions (run r14: 2 h 36 min from an empty build folder) |
 | `make a0`, `make eco` | A0's final database (the flow variant `eco`, the ECO stage on the base database, `A0_VARIANT`) |
@@ -106,6 +127,11 @@ command, which is the project's sign-off. Only a run that ends in SIGNOFF PASS i
 | `make views-commit` | copies both revisions' LEF and Liberty into `views/a0` and `views/b1`, with `views/BUILT` |
 | `make b1-route-check` | B1's route check in passes with shifted tile edges, again on a finished B1 database; fails when a marker stands |
 | `make power-sources` | the bump model's feed points for sign-off |
+| `make c0-src`, `make c0-bench` | C0's sources (B1's patched sources with `eco/c0/rtl.patch`) and B1's locked testbench on them |
+| `make c0-clock-count`, `make c0-clock-count-bad` | every macro clock pin's edges against its port's accesses, and the workload's access rates; three broken-gate copies that must fail |
+| `make c0-synth` to `make c0-cts`, `make c0` | C0's flow stages in `build/c0/flow`: synthesis, floorplan, placement, repair, tree (`c0-tree`), chains and hold repair (`c0-cts`), route, final, ECO |
+| `make hold-classes` | hold buffers by class and standard-cell area on both revisions' tree databases |
+| `make abstract-check`, `make abstract-check-bad` | a LEF against A0's in outline, pins and layers, and nine bad abstracts that must fail |
 
 Every stage is keyed on the content of its inputs. Builds go to `build/`. The flow runs at `NUM_CORES` = 10 threads,
 since the router's result depends on the count.
@@ -123,5 +149,5 @@ since the router's result depends on the count.
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items (`pending`) |
 | `views/` | the committed hand-off views of both revisions (abstract, timing models) |
 | `doc/` | specification, interface, design review, integration notes |
-| `eco/` | B1's change to the RTL, model and testbench, as patches |
+| `eco/` | B1's change to the RTL, model and testbench, and C0's change to B1's RTL, as patches |
 | `runs/` | run table, run records, pictures and the sign-off figures |
