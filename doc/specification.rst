@@ -1137,18 +1137,20 @@ That makes 32 gates. Every enable is the macro port's own enable pin at the same
 gates, and no cycle of latency is added. The gate's latch closes at the rising edge of its own clock, which comes one
 gate delay before the macro's, and the flow and sign-off time that edge as the gate's setup check. The bank read enables
 are the latest, since they carry the D4 arbitration between descriptor, feedback and background scan. On the tree's
-database of run r15 the worst of them had 15.4 ps of setup slack at SS on placement parasitics, and no enable was moved
+database of run r15 the worst of them had 44.7 ps of setup slack at SS on placement parasitics, and no enable was moved
 a stage earlier. Should routing take that margin, the bank read enable is the one to compute in D3 from the lookup's
 registers.
 
 Clock tree and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/c0_cts.tcl`` is A0's tree script with two changes. The macro gates leave the clock nets before the tree is built
-and hang afterwards, beside their macro's clock pins, on the net that feeds the nearest leaf buffer, where A0 had a
-``BUFx12f``. A gate whose macro clock then comes after the registers of that leaf at FF is fed from one level higher.
-Late register gates that share a net get a ``BUFx12f`` of their own at their centre, fed from the gate tap, before the
-delay buffers of A0's balance loop.
+``flow/c0_cts.tcl`` is A0's tree script with three changes. The macro gates leave the clock nets before the tree is
+built and stand afterwards beside their macro's clock pins. The gates whose nearest leaf is the same share one
+``BUFx12f`` at their centre, fed from one level above the net that feeds that leaf. A gate's clock pin loads 6.2 fF
+against the buffer's 2.4 fF, and the gates hung straight on the leaves' feeds slowed every leaf below them. The leaf
+loop never moves a leaf onto a clock gate's output. Late register gates that share a net get a ``BUFx12f`` of their own
+at their centre, fed from the gate tap, ahead of A0's balance loop, since the tree builder's repair of the gate tap's
+net can reach them through two buffers.
 
 ``flow/c0_scan_stitch.tcl`` stitches the chains once no register moves to another leaf, before hold repair, spare flops
 included. The ``clk`` leaves are taken by the x of their registers and cut into eight chains of near equal length, and

@@ -362,9 +362,12 @@ foreach inst [$block getInsts] {
   dict lappend leaves $clock_name [list {*}[pin_location [$inst findITerm Y]] $output [[$inst findITerm A] getNet]]
 }
 
-# Each macro gate stands beside its macro's clock pins and is fed from the net that feeds the nearest leaf
-# buffer, where A0 had a buffer, so that its macro switches with the registers' leaves.
+# Each macro gate stands beside its macro's clock pins. The gates near one leaf share a BUFx12f at their
+# centre, fed from one level above the net that feeds that leaf, where A0 had a buffer for each macro: a gate's
+# clock pin loads 6.2 fF against the buffer's 2.4, and 32 gates hung straight on the leaves' feeds slowed the
+# leaves below them (run r15, trial 3).
 set gate_feeds {}
+set feed_groups [dict create]
 foreach entry $macro_gates {
   lassign $entry iterm clock_name
   set gate [$iterm getInst]
@@ -395,10 +398,36 @@ foreach entry $macro_gates {
   }
   set side [expr {[[[lindex $loads 0] getInst] getOrient] eq "MY" ? 2.0 : -2.0}]
   place_at $gate [expr {$x + $side}] $y
-  $iterm connect $best
+  dict lappend feed_groups [$best getName] [list $iterm [expr {$x + $side}] $y]
   lappend gate_feeds [list $gate $best_leaf]
   puts [format "clock tree: %s for %d macro clock pins, fed from %s, %.1f um from its leaf" [$gate getName] \
     [llength $loads] [$best getName] $best_distance]
+}
+
+set macro_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+dict for {feed_name members} $feed_groups {
+  set feed [$block findNet $feed_name]
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    set higher [[[$driver getInst] findITerm A] getNet]
+    if {[$higher getName] ni {clk hclk}} {
+      set feed $higher
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  set count [llength $members]
+  set group_net [add_buffer $macro_master clock_macro_$index $feed [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  foreach member $members {
+    [lindex $member 0] connect $group_net
+  }
+  puts [format "clock tree: clock_macro_%d drives %d macro gates, fed from %s" $index $count [$feed getName]]
+  incr index
 }
 
 detailed_placement
@@ -496,10 +525,8 @@ proc early_arrival {iterm} {
   return [expr {[$path arrival] * 1e12}]
 }
 
-# A gate is slower than A0's buffer, so a macro whose clock comes after the registers of the leaf beside it is
-# fed from one level higher.
+# each macro's clock against the registers of the leaf beside it, at FF
 sta::worst_slack_cmd min
-set raised 0
 foreach entry $gate_feeds {
   lassign $entry gate leaf_net
   set gate_name [$gate getName]
@@ -529,22 +556,8 @@ foreach entry $gate_feeds {
     continue
   }
   set register_mean [expr {$register_sum / $register_count}]
-  set feed [[$gate findITerm CLK] getNet]
-  set feed_driver [$feed getFirstOutput]
-  set higher ""
-  if {$feed_driver ne "NULL" && [[$feed_driver getInst] findITerm A] ne "NULL"} {
-    set higher [[[$feed_driver getInst] findITerm A] getNet]
-  }
   puts [format "clock tree: %s macro clock %.1f ps, leaf registers %.1f ps at FF" $gate_name $macro_time $register_mean]
-  if {$macro_time > $register_mean && $higher ne "" && [$higher getName] ni {clk hclk}} {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $higher
-    incr raised
-  }
 }
-puts "clock tree: $raised macro gates fed from one level higher"
-detailed_placement
-estimate_parasitics -placement
 
 # Each gate's registers are brought within a few picoseconds of their clock's ungated registers: a gate
 # whose registers come early gets buffers ahead of its clock pin, one at a time. The tree builder repairs

@@ -232,11 +232,11 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
    * - r15 C0
      - this record's commit (C0 to the clock tree, beside A0 rebuilt at c93e04d)
      - C0 tree and hold repair, placement parasitics; not routed
-     - +1.1 (tree, SS)
+     - +10.2 (tree, SS)
      - 0.000
-     - +7.5 ps (tree, FF)
+     - +11.6 ps (tree, FF)
      - n/a
      - n/a
      - 65,362
-     - 9,467.6 at the tree, every cell
+     - 9,404.9 at the tree, every cell
      - r15-c0-tree-trials

@@ -33,12 +33,19 @@ Trials of the tree
    * - 2
      - a leaf is never raised onto a clock gate's output
      - 3,537 hold buffers, hold -7.1 ps left by the repair (RSZ-0064), control registers 42 ps after the mean
-   * - 3 (this commit)
+   * - 3
      - late register gates that share a net fed by a buffer of their own from the gate tap
-     - 3,785 hold buffers, setup +1.1 ps and hold +7.5 ps at the tree's end, clock check failed
+     - 3,785 hold buffers, setup +1.1 ps and hold +7.5 ps at the tree's end, insertion 418.4 ps and skew 144.3 ps
+   * - 4 (this commit)
+     - the macro gates near one leaf share a ``BUFx12f`` fed from one level above the leaf's feed, and no gate is
+       raised on its own
+     - 2,916 hold buffers, setup +10.2 ps and hold +11.6 ps at the tree's end, insertion 362.5 ps and skew 49.6 ps
 
 Between trials 2 and 3 a try that fed late gates from the trunk's end put 130 ps on every register (mean 470 ps) and
-was stopped. In each trial the tree builder's repair of the gate tap's net reached the ``u_regs`` gates through two
+was stopped. Trial 3's tree was slow under the macro gates: an ``ICGx8DC`` clock pin loads 6.2 fF against a
+``BUFx12f``'s 2.4 fF, so the 32 gates put 197 fF on the leaves' feed nets where A0's 23 buffers put 56 fF, and the 14
+gates raised a level loaded the nets above. With a shared buffer for the gates of each leaf (trial 4), the ``clk``
+registers' mean came to 335.4 ps after the tree builder and the leaf loop moved no leaf. In each trial the tree builder's repair of the gate tap's net reached the ``u_regs`` gates through two
 buffers (``max_length9934`` and ``wire9933``), where A0 has one, so the control registers came 42 to 55 ps after the
 ``clk`` mean.
 
@@ -53,70 +60,97 @@ Every figure below is read on the tree's database after hold repair (``4_cts.odb
    * - Figure
      - A0
      - C0, trial 3
+     - C0, trial 4
      - Bar
    * - hold buffers, scan / macro / functional
      - 1,601 / 330 / 2,837
      - 52 / 329 / 3,404
+     - 33 / 280 / 2,603
      -
    * - hold buffers in all
      - 4,768
      - 3,785
+     - 2,916
      - 3,300
    * - standard-cell area, every cell but the macros (um2)
      - 9,528.6
      - 9,467.6
+     - 9,404.9
      - (9,400 at sign-off)
+   * - worst setup and hold slack (ps)
+     - +10.3, +8.6
+     - +1.1, +7.5
+     - +10.2, +11.6
+     -
    * - ``clk`` insertion at SS (ps)
-     - 354.2
+     - 354.2 (before repair)
      - 418.4
+     - 362.5
      - 350
    * - ``clk`` skew at SS, flops and macro clock pins (ps)
      - 51.1
      - 144.3
+     - 49.6
      - 80
+   * - worst port register from the mean (ps)
+     - +21.8
+     - -68.7
+     - +27.0
+     - 30
    * - macro clock mean at FF (ps)
      - 183.1
      - 191.1
+     - 178.5
      - no later than A0
    * - scan chains
      - 1,236 x 8 and 84, by location
+     - 1,237, 1,236 x 7 and 84, by leaf
      - 1,237, 1,236 x 7 and 84, by leaf, no hop to a later leaf
      -
 
 The hold classes are counted by ``scripts/hold_classes.tcl``, which gives A0's tree-stage count of run r07 exactly. The
 insertion and skew are those of ``scripts/check_clock_tree.tcl`` on the tree's database, where A0 too is 4 ps over the
-insertion budget before routing. The macro clock arrivals are those of ``scripts/macro_clock_arrival.tcl``. 25 of C0's
-40 macro clock pins come later than A0's at FF, by up to 46 ps at bank 1.
+insertion budget before routing, and 301.0 ps at sign-off after extraction. The macro clock arrivals are those of
+``scripts/macro_clock_arrival.tcl``. In trial 4, 10 of C0's 40 macro clock pins come later than A0's at FF, by up to
+6.5 ps: the read pins of banks 1, 2, 3 and 7, whose shared read gate drives two pins, and the staging ring.
 
-Restitching the chains after the tree removed 1,549 of the 1,601 scan-shift hold buffers. The functional class rose by
-567, with the tree: in trial 3 the ``clk`` registers' mean arrival was 339.7 ps after the tree builder against A0's
-331.7, and the late-leaf loop moved 23 leaves against A0's 2. The worst gate enable is a bank read gate, 15.4 ps of
-setup slack at SS.
+Restitching the chains after the tree removed 1,568 of the 1,601 scan-shift hold buffers in trial 4. The functional
+class follows the tree: it rose by 567 in trial 3, whose tree was skewed, and fell by 234 below A0's in trial 4. The
+worst gate enable is a bank read gate, 44.7 ps of setup slack at SS in trial 4.
 
 Functional hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/hold_causes.tcl`` traces each functional chain to the shortest path through its first buffer. On trial 2's
-database:
+``scripts/hold_causes.tcl`` traces each functional chain to the shortest path through its first buffer, on A0's tree
+database and on that of C0's trial 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
-     - Chains
-   * - input ports, minimum input delay 0 from the registers' mean arrival (``qevt_hdr`` 384, ``desc_data`` 124,
-       ``cnm_rx_data`` 116, ``qevt_data`` 96, ``hwdata`` 90, ``desc_time`` 64, others 47)
+     - A0 chains
+     - C0 chains
+   * - input ports, minimum input delay 0 from the registers' mean arrival (in C0 ``qevt_hdr`` 384, ``desc_data``
+       124, ``cnm_rx_data`` 116, ``qevt_data`` 96, ``hwdata`` 90, ``desc_time`` 64, others 47)
+     - 889
      - 921
    * - into macro pins through logic
+     - 379
      - 454
    * - capture clock more than 12 ps after launch at FF
+     - 11
      - 186
    * - short paths between registers
+     - 52
      - 149
+   * - functional chains in all
+     - 1,331
+     - 1,710
 
-Most functional buffers hold input ports. The specification's port budgets allow an input to change right at the
-registers' mean clock arrival, and the tree keeps a 12 ps hold margin, so each short input path takes one to three
-buffers whatever the tree does. The skewed paths come to a few leaves: ``clknet_leaf_118`` (52 chains, capture 10.6 ps
+Most functional buffers hold input ports in both revisions. The specification's port budgets allow an input to change
+right at the registers' mean clock arrival, and the tree keeps a 12 ps hold margin, so each short input path takes one
+to three buffers whatever the tree does. What C0 adds is the tree's skew: 175 more chains between registers whose
+capture clock comes late, 97 more short paths and 75 more into macros. The skewed paths come to a few leaves: ``clknet_leaf_118`` (52 chains, capture 10.6 ps
 after launch on average), ``clknet_leaf_127`` (45, 11.5 ps) and ``clknet_leaf_164`` (27, 28.3 ps).
 
 Power of A0 by group
@@ -173,10 +207,9 @@ needs C0's routed database and is open.
 What is open
 ------------
 
-* The tree: insertion 418.4 ps and skew 144.3 ps against 350 and 80, 38 port registers over 30 ps from the mean, and
-  25 macro clock pins later than A0 at FF. The cause lies in the gate tap's repaired net and in the leaves around bank
-  1, and it was not found in this run.
-* Hold buffers: 3,785 against 3,300, after the tree is mended.
+* The tree of trial 4 is 12.5 ps over the insertion budget on placement parasitics, as A0's is before routing, and 10
+  macro clock pins come up to 6.5 ps later than A0's at FF. Both are judged again on the routed database.
 * Routing, C0's sign-off and ``--release``, its views in ``views/c0``, the abstract check on them, its own layout
-  checks, the power column of C0 and the area at sign-off.
+  checks and scan shift, the power column of C0 and the area at sign-off. The route of trial 4's tree was started at
+  10 threads when this record was written, and no figure is taken from it.
 * Release 1.2.

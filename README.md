@@ -24,9 +24,9 @@ at the record's commit, with placement parasitics. Where it says open, C0 has no
 
 | Target | Limit | A0 | B1 | C0 (r15, tree stage) | From |
 |---|---|---|---|---|---|
-| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | +14.0 ps at SS | setup +1.1 ps at SS (placement parasitics); open at sign-off | sign-off `slack` |
+| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | +14.0 ps at SS | setup +10.2 ps at SS (placement parasitics); open at sign-off | sign-off `slack` |
 | Scan shift clock | 100 MHz | setup +573.1 ps at SS | met (48 of 48) | open | sign-off `slack` |
-| Hold | no negative slack | +5.9 ps at FF | +5.9 ps at FF | +7.5 ps at FF (placement parasitics); open at sign-off | sign-off `slack` |
+| Hold | no negative slack | +5.9 ps at FF | +5.9 ps at FF | +11.6 ps at FF (placement parasitics); open at sign-off | sign-off `slack` |
 | Index loop | at least 60 ps of setup slack at SS | 197.3 ps (`make timing-final`) | 199.2 ps (the change script) | open | |
 | Descriptor throughput | `desc + allowed_stall` at least 1,000 per kcycle | 975.34 + 24.66 | 975.34 + 24.66 | 975.34 + 24.66 (B1's bench) | sign-off `goals` |
 | Queue events | 1,000 per kcycle | 1,000 | 1,000 | 1,000 (B1's bench) | sign-off `goals` |
@@ -37,12 +37,12 @@ at the record's commit, with placement parasitics. Where it says open, C0 has no
 | Outline | 3:2, die at most 32,125 um2 | 219.51 x 146.34 um (32,123 um2) | A0's | A0's floorplan script; abstract check open | sign-off `placement`, `frozen` |
 | Starting utilization | 52% | 54.21% final with taps | A0's cells | open | `make check-utilization` |
 | SLVT share | at most 35% of cells | 10.75% final, 15.34% synthesized | A0's cells | open | `make check-slvt` |
-| Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps, 51.1 ps | A0's tree | 418.4 ps, 144.3 ps on the tree (fails) | `make check-clock-tree` |
-| Port registers | within 30 ps of the mean arrival | worst +15.6 ps | passes | 38 over 30 ps on the tree (fails) | `make check-clock-tree`, sign-off `clocks` |
+| Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps, 51.1 ps | A0's tree | 362.5 ps, 49.6 ps on the tree with placement parasitics (A0 there: 354.2 ps, 51.1 ps) | `make check-clock-tree` |
+| Port registers | within 30 ps of the mean arrival | worst +15.6 ps | passes | worst +27.0 ps on the tree | `make check-clock-tree`, sign-off `clocks` |
 | Clock slew | 60 ps at TT | 47.4 ps | passes | open | sign-off `clocks` |
 | Signal slew | 0.32 ns at SS | no pin over | no pin over | open | sign-off `electrical` |
 | Spare cells | at least 1,000 over the core, 32 scan flops | 1,130 gates, 32 scan flops, 113 ties | 21 of them used | A0's spare script, on chains; check open | `make check-spares`, the change script |
-| Scan chains | 8 in `clk`, 1 in `hclk` | 8 of 1,236 flops, 1 of 84, shifted through | 1,237, 7 of 1,236, 1 of 84, leaf by leaf; shift open | | `make scan-shift` |
+| Scan chains | 8 in `clk`, 1 in `hclk` | 8 of 1,236 flops, 1 of 84, shifted through | 1,237, 7 of 1,236, 1 of 84, leaf by leaf, no hop to a later leaf; shift open | | `make scan-shift` |
 | Static IR drop | 2% per rail | 1.43% VSS, 1.26% VDD (macros at their views' power); 1.31%, 1.27% at the budget's | 1.43% on the worse rail | open | sign-off `ir`, `make check-ir` |
 | Routing, DRC, LVS | clean | clean | clean; no marker stands in the route check of the 99 nets B1 changed | open (not routed) | sign-off `routing`, `drc`, `lvs` |
 | Metal-only change | devices, contacts and M1 unchanged | | devices, contacts and M1 identical; the 90 M1 nets are exactly `frozen`'s exceptions | does not apply | `make xor`, sign-off `frozen` |
@@ -62,17 +62,18 @@ for; A0's RTL is unchanged.
 
 C0 (run r15) passes B1's locked testbench unchanged with B1's figures, and its own clock-count test shows every macro
 clock edge matching an access of its own port. Coverage and mutants equal A0's. Its flow reaches the clock tree and hold
-repair, and stops there: the tree fails the clock budgets, 25 macro clock pins come later than A0's at FF, and 3,785 hold
-buffers stand against the 3,300 budget. C0 is not routed, not signed off and has no views; release 1.2 is not made.
+repair: 2,916 hold buffers against the 3,300 budget (A0: 4,768), 9,404.9 um2 of standard cells at the tree (A0:
+9,528.6), and a tree like A0's at the same stage. C0 is not routed, not signed off and has no views; release 1.2 is not
+made.
 
 Open, with its reason:
 
-- C0's tree: insertion 418.4 ps and skew 144.3 ps against 350 and 80 ps, and port registers up to 69 ps from the mean,
-  whose cause run r15 did not find. Then routing, sign-off and `--release` of C0 with `--record`, its views in
-  `views/c0` and their `[[rebuilt]]` entries, the abstract check on them, its own layout checks and scan shift, C0's
-  power by group, and release 1.2.
-- C0's functional hold class (3,404) is mostly input ports held by their minimum input delay of 0 from the registers'
-  mean arrival with the tree's 12 ps margin, and paths into macro pins through logic (run r15).
+- C0: routing, sign-off and `--release` with `--record`, its views in `views/c0` and their `[[rebuilt]]` entries, the
+  abstract check on them, its own layout checks and scan shift, C0's power by group, and release 1.2. On the tree, 10 of
+  the 40 macro clock pins come up to 6.5 ps later than A0's at FF, and insertion is 362.5 ps on placement parasitics
+  against 350 (run r15).
+- The functional hold class (A0 2,837, C0 2,603) is mostly input ports held by their minimum input delay of 0 from the
+  registers' mean arrival with the tree's 12 ps margin, and paths into macro pins through logic (run r15).
 - `flow/c0_cts.tcl` and `flow/c0_scan_stitch.tcl` repeat A0's `flow/cts.tcl` and `flow/scan_stitch.tcl` with C0's
   changes, since editing A0's scripts would change A0's stage keys.
 
@@ -93,7 +94,7 @@ The long status of each run is in `runs/` (`runs/index.rst` lists them), and the
 
 | Release | Commit | Run | A0 | B1 | C0 |
 |---|---|---|---|---|---|
-| 1.2 | not made | | | | open (run r15 reached the tree) |
+| 1.2 | not made | | | | open (run r15 reached the tree and hold repair) |
 | 1.1 | 14d4f3e | r14 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS | |
 | 1.0 | 81f258c | r11 | SIGNOFF PASS, `--release` PASS | built, not signed off (one routing marker) | |
 
