@@ -122,35 +122,43 @@ Functional hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/hold_causes.tcl`` traces each functional chain to the shortest path through its first buffer, on A0's tree
-database and on that of C0's trial 2.
+database and on those of C0's trials 2 and 4.
 
 .. list-table::
    :header-rows: 1
 
    * - Cause
      - A0 chains
-     - C0 chains
+     - C0, trial 2
+     - C0, trial 4
    * - input ports, minimum input delay 0 from the registers' mean arrival (in C0 ``qevt_hdr`` 384, ``desc_data``
        124, ``cnm_rx_data`` 116, ``qevt_data`` 96, ``hwdata`` 90, ``desc_time`` 64, others 47)
      - 889
      - 921
+     - 910
    * - into macro pins through logic
      - 379
      - 454
+     - 332
    * - capture clock more than 12 ps after launch at FF
      - 11
      - 186
+     - 2
    * - short paths between registers
      - 52
      - 149
+     - 102
    * - functional chains in all
      - 1,331
      - 1,710
+     - 1,346
 
 Most functional buffers hold input ports in both revisions. The specification's port budgets allow an input to change
 right at the registers' mean clock arrival, and the tree keeps a 12 ps hold margin, so each short input path takes one
-to three buffers whatever the tree does. What C0 adds is the tree's skew: 175 more chains between registers whose
-capture clock comes late, 97 more short paths and 75 more into macros. The skewed paths come to a few leaves: ``clknet_leaf_118`` (52 chains, capture 10.6 ps
+to three buffers whatever the tree does. What trial 2 added was the tree's skew: 175 more chains between registers
+whose capture clock comes late, 97 more short paths and 75 more into macros. Trial 4 has 2 skewed chains and 47 fewer
+into macros than A0, and 50 more short paths, which were not traced further. In trial 2 the skewed paths came to a few
+leaves: ``clknet_leaf_118`` (52 chains, capture 10.6 ps
 after launch on average), ``clknet_leaf_127`` (45, 11.5 ps) and ``clknet_leaf_164`` (27, 28.3 ps).
 
 Power of A0 by group
