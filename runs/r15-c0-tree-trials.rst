@@ -219,5 +219,5 @@ What is open
   macro clock pins come up to 6.5 ps later than A0's at FF. Both are judged again on the routed database.
 * Routing, C0's sign-off and ``--release``, its views in ``views/c0``, the abstract check on them, its own layout
   checks and scan shift, the power column of C0 and the area at sign-off. The route of trial 4's tree was started at
-  10 threads when this record was written, and no figure is taken from it.
+  10 threads and stopped unfinished before landing, and no figure is taken from it.
 * Release 1.2.
