@@ -92,11 +92,17 @@ $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-repair-$(REPAIR_KEY) $(WORK)/flow.sdc
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/cts.tcl | tee $(WORK)/cts.log
 	touch $@
 
-# global route with repair at both corners, detailed route on M2 to M7, filler cells
+# global route with repair at both corners, detailed route on M2 to M7, filler cells. A detailed route of the
+# whole block peaks near 30 GB, so A0's and C0's each hold this lock alone, in a make that builds both; the ECO
+# stages and B1's build, whose routes of changed nets peak near 13 GB, share it with each other.
+ROUTE_LOCK = flock $(CURDIR)/build/route.lock
+ECO_LOCK = flock --shared $(CURDIR)/build/route.lock
 route: $(STAMPS)/route-$(ROUTE_KEY)
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	rm -f $(STAMPS)/route-*
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p build
+	$(ORFS) do-5_1_grt
+	$(ROUTE_LOCK) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # final database, netlist, extraction and GDS
@@ -115,11 +121,11 @@ ECO_KEY := $(FINAL_KEY)-$(call hash,flow/eco.tcl flow/vt_swap.tcl flow/extract_c
 eco: $(STAMPS)/eco-$(ECO_KEY)
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY) $(WORK)/flow.sdc
 	rm -f $(STAMPS)/eco-*
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) build
 	ODB=$(RESULTS)/6_final.odb SDC=$(WORK)/flow.sdc SPEF=$(RESULTS)/6_final.spef \
 	  ROUTE_DRC=$(WORK)/reports/asap7/ganga_cce/base/5_route_drc.rpt DRC_REPORT=$(WORK)/eco_drc.rpt \
 	  OUTPUT=$(ECO_RESULTS)/6_1_fill.odb THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
-	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/eco.tcl | tee $(WORK)/eco.log
+	  $(ECO_LOCK) $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/eco.tcl | tee $(WORK)/eco.log
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
@@ -138,11 +144,13 @@ a0_stamp_eco = $(STAMPS)/eco-$(ECO_KEY)
 A0_STAMP = $(a0_stamp_$(A0_VARIANT))
 a0: $(A0_STAMP)
 
-# Everything from the sources to GDS for both revisions, the project's own checks, both revisions' hand-off views,
-# both whole sign-off runs (which compare the views with the committed ones) and the XOR of B1 against A0. The
-# parts are independent, so make -k signoff runs every one of them.
+# Everything from the sources to GDS for the three revisions, the project's own checks, their hand-off views,
+# their whole sign-off runs (which compare the views with the committed ones), the XOR of B1 against A0, C0's
+# abstract against A0's and the power of A0 against C0 by group. The parts are independent, so make -k signoff
+# runs every one of them.
 .PHONY: a0 signoff signoff-a0 signoff-b1 own-checks
-signoff: own-checks timing-final signoff-a0 signoff-b1 xor xor-bad
+signoff: own-checks timing-final signoff-a0 signoff-b1 xor xor-bad own-checks-c0 signoff-c0 abstract-check-c0 \
+  c0-clock-count c0-power
 
 own-checks: a0
 	$(MAKE) -j 1 --no-print-directory layout-checks layout-checks-bad scan-shift scan-shift-bad reset-sim reset-sim-bad \
@@ -155,9 +163,9 @@ signoff-a0: a0 views-a0
 signoff-b1: b1 b1-synth views-b1
 	signoff run signoff/ganga_cce_b1.toml -D a0=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --record --out build/signoff-b1
 
-# the release bars on both revisions, once their whole sign-off runs have passed
+# the release bars on the three revisions, once their whole sign-off runs have passed
 .PHONY: release release-a0 release-b1
-release: signoff release-a0 release-b1
+release: signoff release-a0 release-b1 release-c0
 
 release-a0: signoff-a0
 	signoff run signoff/ganga_cce.toml -D variant=$(A0_VARIANT) -j $(SIGNOFF_JOBS) --release --out build/signoff-release-a0

@@ -1144,10 +1144,15 @@ registers.
 Clock tree and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/c0_cts.tcl`` is A0's tree script with three changes. The macro gates leave the clock nets before the tree is
+``flow/c0_cts.tcl`` is A0's tree script with four changes. The macro gates leave the clock nets before the tree is
 built and stand afterwards beside their macro's clock pins. The gates whose nearest leaf is the same share one
 ``BUFx12f`` at their centre, fed from one level above the net that feeds that leaf. A gate's clock pin loads 6.2 fF
-against the buffer's 2.4 fF, and the gates hung straight on the leaves' feeds slowed every leaf below them. The leaf
+against the buffer's 2.4 fF, and the gates hung straight on the leaves' feeds slowed every leaf below them. Once the
+tree is balanced, each macro clock pin's arrival at FF is compared with A0's on A0's tree database
+(``flow/c0_macro_clock_a0.txt``, written by ``make c0-macro-reference``), and a gate with a pin later than A0's leaves
+its shared buffer and hangs straight on the net that fed it, a stage earlier. That is done once: the moved gates load
+that net and slow the gates left behind the buffer by up to 2 ps, and repeating it put more gates on one net and made
+other pins later. Only late gates move, since an earlier macro clock needs hold buffers on the macro's read data. The leaf
 loop never moves a leaf onto a clock gate's output. Late register gates that share a net get a ``BUFx12f`` of their own
 at their centre, fed from the gate tap, ahead of A0's balance loop, since the tree builder's repair of the gate tap's
 net can reach them through two buffers.

@@ -758,6 +758,95 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# Each macro's clock arrives no later than in A0 at FF (Specification, Revision C0). A0's arrivals on its tree
+# database are in c0_macro_clock_a0.txt beside this script. A gate with a pin later than A0's leaves its group's
+# buffer and hangs straight on the net that feeds that buffer, a stage earlier, and a buffer left without loads
+# goes. In run r15's trial 4 these were the read gates of six banks, whose two pins' wire made them 10 to 13 ps
+# later than the write pins behind the same buffer, and the staging ring's gate. Only late gates move, since an
+# earlier macro clock needs hold buffers on the macro's read data (run r16).
+set reference [dict create]
+set reference_file [file dirname [info script]]/c0_macro_clock_a0.txt
+set handle [open $reference_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^macro clock: (\S+) +(clk|rclk|wclk) +FF +(-?[0-9.]+) ps} $line -> name pin time]} {
+    dict set reference "$name/$pin" $time
+  } elseif {[string trim $line] ne "" && ![string match "#*" $line] && ![regexp {^macro clock: [0-9]+ pins, mean} $line]} {
+    utl::error FLW 961 "unparsed line in $reference_file: $line"
+  }
+}
+close $handle
+if {[dict size $reference] != 40} {
+  utl::error FLW 962 "$reference_file gives [dict size $reference] macro clock pins, not 40"
+}
+# One round. Moving a gate loads the feed above its old buffer and slows the gates left behind it, by up to 2 ps
+# in run r16; a second and third round moved those too, and the nine gates of banks 1 to 3 on one feed then made
+# four read pins up to 4.5 ps later than A0's.
+set macro_rounds 1
+for {set round 0} {$round < $macro_rounds} {incr round} {
+  sta::worst_slack_cmd min
+  set moved 0
+  foreach entry $gate_feeds {
+    set gate [lindex $entry 0]
+    set late 0
+    foreach load [macro_loads $gate] {
+      set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {![dict exists $reference $key]} {
+        utl::error FLW 963 "no A0 clock arrival for $key in $reference_file"
+      }
+      set time [early_arrival $load]
+      if {$time eq ""} {
+        utl::error FLW 964 "no clock arrival at $key"
+      }
+      if {$time > [dict get $reference $key]} {
+        set late 1
+        puts [format "clock tree: %s at %.1f ps, A0 %.1f ps at FF" $key $time [dict get $reference $key]]
+      }
+    }
+    set clock_pin [$gate findITerm CLK]
+    set group_net [$clock_pin getNet]
+    set buffer [[$group_net getFirstOutput] getInst]
+    if {!$late || ![string match clock_macro_* [$buffer getName]]} {
+      continue
+    }
+    set feed [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    incr moved
+    puts "clock tree: [$gate getName] moves from [$buffer getName] to [$feed getName]"
+    set left 0
+    foreach iterm [$group_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr left
+      }
+    }
+    if {$left == 0} {
+      puts "clock tree: [$buffer getName] has no load left and goes"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $group_net
+    }
+  }
+  puts "clock tree: round $round, $moved macro gates later than A0 at FF moved a stage up"
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+sta::worst_slack_cmd min
+set later 0
+foreach entry $gate_feeds {
+  foreach load [macro_loads [lindex $entry 0]] {
+    set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set time [early_arrival $load]
+    if {$time > [dict get $reference $key]} {
+      incr later
+    }
+    puts [format "clock tree: %s at %.1f ps, A0 %.1f ps at FF%s" $key $time [dict get $reference $key] \
+      [expr {$time > [dict get $reference $key] ? ", later" : ""}]]
+  }
+}
+puts "clock tree: $later macro clock pins later than A0 at FF"
+
 # constraints again with the tree in place, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

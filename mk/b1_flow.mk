@@ -8,10 +8,10 @@ B1_INPUTS = ODB=$(A0_RESULTS)/6_final.odb SDC=$(WORK)/flow.sdc SPEF=$(A0_RESULTS
 b1: $(STAMPS)/b1-$(B1_KEY)
 $(STAMPS)/b1-$(B1_KEY): $(A0_STAMP) $(WORK)/flow.sdc
 	rm -f $(STAMPS)/b1-*
-	mkdir -p $(B1_RESULTS)
+	mkdir -p $(B1_RESULTS) build
 	$(B1_INPUTS) OUTPUT=$(B1_RESULTS)/6_1_fill.odb NETLIST=$(B1_RESULTS)/6_1_fill.v \
 	  ROUTE_SPEF=$(WORK)/b1_route.spef DRC_REPORT=$(WORK)/b1_drc.rpt REPORT=$(WORK)/b1_timing.rpt \
-	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/b1.tcl | tee $(WORK)/b1.log
+	  $(ECO_LOCK) $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/b1.tcl | tee $(WORK)/b1.log
 	cp $(RESULTS)/6_final.sdc $(B1_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=b1 do-6_report do-gds
 	touch $@

@@ -2,6 +2,9 @@
 SCAN_NETLIST ?= build/flow/results/asap7/ganga_cce/base/6_final.v
 PYTHON ?= python3
 SIM_WORK ?= build/sims
+# the reset simulation's design and bench folder: A0's by default, C0's from own-checks-c0
+RESET_DESIGN ?= design.json
+RESET_TB ?= tb
 
 .PHONY: scan-shift scan-shift-bad reset-sim reset-sim-bad
 
@@ -23,11 +26,13 @@ scan-shift-bad:
 
 # four-state simulation of the RTL through both resets
 reset-sim:
-	$(PYTHON) scripts/reset_sim.py --work $(SIM_WORK)/reset_sim
+	$(PYTHON) scripts/reset_sim.py --design $(RESET_DESIGN) --tb $(RESET_TB) --work $(SIM_WORK)/reset_sim
 
 # the check must reject a verdict queue whose count is not reset
 reset-sim-bad:
 	mkdir -p $(SIM_WORK)/reset_bad
-	! $(PYTHON) scripts/reset_sim.py --work $(SIM_WORK)/reset_bad --edit tests/cases/reset_verdict_count.patch \
-	  > $(SIM_WORK)/reset_bad/check.log 2>&1
+	sed -E 's#^(--- a/|\+\+\+ b/)rtl/#\1$(filter-out ./,$(dir $(RESET_DESIGN)))rtl/#' tests/cases/reset_verdict_count.patch \
+	  > $(SIM_WORK)/reset_bad/edit.patch
+	! $(PYTHON) scripts/reset_sim.py --design $(RESET_DESIGN) --tb $(RESET_TB) --work $(SIM_WORK)/reset_bad \
+	  --edit $(SIM_WORK)/reset_bad/edit.patch > $(SIM_WORK)/reset_bad/check.log 2>&1
 	grep -q "verdict_valid is unknown" $(SIM_WORK)/reset_bad/check.log

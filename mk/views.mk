@@ -1,9 +1,11 @@
-# Hand-off views of a flow variant: VARIANT = A0_VARIANT (A0, the default), base, eco or b1 (B1). Each variant's results are in a
-# folder of its own, and its views go to build/views/VARIANT.
+# Hand-off views of a flow variant: VARIANT = A0_VARIANT (A0, the default), base, eco, b1 (B1) or c0 (C0's ECO
+# stage, in C0's own work folder). Each variant's results are in a folder of its own, and its views go to
+# build/views/VARIANT.
 VARIANT ?= $(A0_VARIANT)
 VIEWS_DESIGN = ganga_cce
 VIEWS = $(CURDIR)/build/views/$(VARIANT)
-VIEWS_RESULTS = $(WORK)/results/asap7/$(VIEWS_DESIGN)/$(VARIANT)
+views_results_c0 = $(C0_FINAL)
+VIEWS_RESULTS = $(or $(views_results_$(VARIANT)),$(WORK)/results/asap7/$(VIEWS_DESIGN)/$(VARIANT))
 VIEWS_STAMPS = $(VIEWS)/stamps
 VIEWS_CORNERS = ss tt ff
 VIEWS_MODES = func shift
@@ -15,6 +17,7 @@ VIEWS_MACROS = $(shell sed -n 's/^MACROS = //p' flow/config.mk)
 views_stage_base = final
 views_stage_eco = eco
 views_stage_b1 = b1
+views_stage_c0 = c0
 
 .PHONY: views views-files
 
@@ -68,11 +71,11 @@ $(VIEWS_STAMPS)/lib-%-$(VIEWS_MODEL_KEY): | $(VIEWS)/timing_model.sdc
 	  $(OPENROAD) -no_init -no_splash -exit flow/views.tcl | tee $(VIEWS)/logs/lib_$*.log
 	touch $@
 
-# The hand-off views that the chip's integration reads, committed for both revisions in views/a0 and views/b1: the
-# block's abstract and its timing models at SS, TT and FF. Sign-off's rebuilt check compares them with the views
-# that views-a0 and views-b1 have just built, so make signoff builds these first.
+# The hand-off views that the chip's integration reads, committed for each revision in views/a0, views/b1 and
+# views/c0: the block's abstract and its timing models at SS, TT and FF. Sign-off's rebuilt check compares them with
+# the views that views-a0, views-b1 and views-c0 have just built, so make signoff builds these first.
 COMMITTED_VIEWS = ganga_cce.lef ganga_cce_ss.lib ganga_cce_tt.lib ganga_cce_ff.lib
-.PHONY: views-a0 views-b1 views-commit
+.PHONY: views-a0 views-b1 views-commit views-commit-c0
 
 views-a0: a0
 	$(MAKE) -j 1 --no-print-directory views VARIANT=$(A0_VARIANT)
@@ -80,7 +83,7 @@ views-a0: a0
 views-b1: b1
 	$(MAKE) -j 1 --no-print-directory views VARIANT=b1
 
-# copies both revisions' built views into views/ and names the command and commit in views/BUILT
+# copies A0's and B1's built views into views/ and names the command and commit in views/BUILT
 views-commit: views-a0 views-b1
 	mkdir -p views/a0 views/b1
 	for file in $(COMMITTED_VIEWS); do \
@@ -90,3 +93,12 @@ views-commit: views-a0 views-b1
 	  "$$(git rev-parse --short=7 HEAD)" "$$(git diff --quiet HEAD -- flow constraints rtl mk Makefile || echo ' with uncommitted changes')" \
 	  $(A0_VARIANT) > views/BUILT
 	cat views/BUILT
+
+# C0's built views into views/c0, with the command and commit in views/c0/BUILT
+views-commit-c0: views-c0
+	mkdir -p views/c0
+	for file in $(COMMITTED_VIEWS); do cp build/views/c0/$$file views/c0/$$file || exit 1; done
+	printf 'Written by make views-commit-c0 at commit %s%s, from build/views/c0 (C0).\n' \
+	  "$$(git rev-parse --short=7 HEAD)" "$$(git diff --quiet HEAD -- flow constraints eco mk Makefile || echo ' with uncommitted changes')" \
+	  > views/c0/BUILT
+	cat views/c0/BUILT

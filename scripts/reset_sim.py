@@ -9,7 +9,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BENCH = "tb/reset_x_tb.sv"
+BENCH = "reset_x_tb.sv"
 
 
 class CheckError(Exception):
@@ -51,7 +51,12 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/reset_sim"))
     parser.add_argument("--edit", help="a patch applied to a copy of the RTL")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="the design's file list, whose paths count from the project's root")
+    parser.add_argument("--tb", default=str(ROOT / "tb"),
+                        help="the folder of the reset bench, the macro models and the cell models")
     arguments = parser.parse_args()
+    tb = Path(arguments.tb).resolve()
 
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -60,14 +65,20 @@ def main():
         for tool in ("iverilog", "vvp") + (("patch",) if arguments.edit else ()):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} is not installed")
-        design = json.loads((ROOT / "design.json").read_text())
+        design_file = Path(arguments.design)
+        if not design_file.is_file():
+            raise CheckError(f"missing {design_file}")
+        design = json.loads(design_file.read_text())
         files = design["files"]
         sources = [ROOT / name for name in files]
         if arguments.edit:
             sources = edited_sources(files, Path(arguments.edit), work)
-        macros = [ROOT / "tb/macros" / f"{name}.sv" for name in design["macros"]]
-        cells = sorted((ROOT / "tb/cells").glob("*.sv"))
-        for path in sources + macros + [ROOT / BENCH]:
+        macros = [tb / "macros" / f"{name}.sv" for name in design["macros"]]
+        cells = sorted((tb / "cells").glob("*.sv"))
+        if not cells:
+            raise CheckError(f"no cell models in {tb / 'cells'}")
+        bench = tb / BENCH
+        for path in sources + macros + [bench]:
             if not path.is_file():
                 raise CheckError(f"missing {path}")
 
@@ -75,7 +86,7 @@ def main():
         start = time.time()
         image = work / "reset_x.vvp"
         run(["iverilog", "-g2012", "-o", str(image), "-s", "reset_x_tb"] + [str(path) for path in sources + macros + cells]
-            + [str(ROOT / BENCH)], work / "compile.log", arguments.timeout)
+            + [str(bench)], work / "compile.log", arguments.timeout)
         run(["vvp", "-n", str(image)], work / "simulation.log", arguments.timeout, cwd=ROOT)
         seconds = time.time() - start
 
