@@ -5,7 +5,7 @@ C0_FINAL = $(C0_FLOW)/results/asap7/ganga_cce/$(C0_VARIANT)
 C0_LAYOUT_LOGS = build/layout_checks_c0
 C0_SIM_WORK = build/sims_c0
 
-.PHONY: views-c0 own-checks-c0 abstract-check-c0 signoff-c0 release-c0 c0-power
+.PHONY: views-c0 own-checks-c0 abstract-check-c0 signoff-c0 release-c0 c0-power c0-layout-picture
 
 views-c0: c0
 	$(MAKE) -j 1 --no-print-directory views VARIANT=c0
@@ -33,3 +33,7 @@ release-c0: signoff-c0
 c0-power: signoff-a0 signoff-c0 c0-clock-count
 	python3 scripts/power_groups.py --power A0=build/signoff/power/instances.tsv \
 	  --power C0=build/signoff-c0/power/instances.tsv --rates $(C0_TESTS)/clock_rates.txt | tee build/c0_power.rst
+
+# the README's picture of C0's final layout with its clock
+c0-layout-picture: c0
+	$(PYTHON_EXE) flow/picture.py --clock $(C0_FINAL)/6_final.def runs/layout_c0.png

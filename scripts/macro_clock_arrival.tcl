@@ -1,12 +1,17 @@
 # Clock arrival at every macro clock pin, early at FF and late at SS, on a database with its tree, from placement
-# parasitics. Both revisions are read by this one script, so that their macro clocks compare.
+# parasitics, or from the extracted parasitics in SPEF when that is set. Both revisions are read by this one script,
+# so that their macro clocks compare.
 
 source [file dirname [file normalize [info script]]]/../flow/corners.tcl
 read_project_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd min
 

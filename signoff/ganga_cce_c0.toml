@@ -15,6 +15,15 @@ synth = "$work/results/asap7/ganga_cce/base/1_2_yosys.v"
 odb = "$work/results/asap7/ganga_cce/$variant/6_final.odb"
 gds = "$work/results/asap7/ganga_cce/$variant/6_final.gds"
 
+# C0's hand-off views, committed by make views-commit-c0, against the ones make views-c0 builds
+[[rebuilt]]
+committed = "views/c0/ganga_cce.lef"
+built = "build/views/c0/ganga_cce.lef"
+
+[[rebuilt]]
+committed = "views/c0/ganga_cce_*.lib"
+built = "build/views/c0/ganga_cce_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
