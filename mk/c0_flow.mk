@@ -16,7 +16,7 @@ C0_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 
 C0_SYNTH_KEY := $(C0_RTL_KEY)-$(call hash,constraints/func.sdc flow/config.mk flow/c0_config.mk)
 C0_FLOORPLAN_KEY := $(C0_SYNTH_KEY)-$(call hash,flow/floorplan.mk flow/core_size.tcl flow/macros.tcl flow/pdn.tcl flow/post_floorplan.tcl flow/ties.tcl flow/scan_swap.tcl)
-C0_PLACE_KEY := $(C0_FLOORPLAN_KEY)-$(call hash,flow/pins.tcl flow/c0_post_global_place.tcl flow/spares.tcl)
+C0_PLACE_KEY := $(C0_FLOORPLAN_KEY)-$(call hash,flow/c0_pins.tcl views/a0/ganga_cce.lef flow/c0_post_global_place.tcl flow/spares.tcl)
 C0_REPAIR_KEY := $(C0_PLACE_KEY)-$(call hash,flow/place_repair.tcl constraints/func.sdc)
 
 .PHONY: c0-synth c0-floorplan c0-place c0-place-repair

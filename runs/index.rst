@@ -240,3 +240,14 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,362
      - 9,404.9 at the tree, every cell
      - r15-c0-tree-trials
+   * - r16 C0
+     - ba7ceb3 (C0 from r15's placement; pins differ from A0's)
+     - C0 tree with late macro gates a stage up, route, ECO, whole sign-off and ``--release``, views
+     - +10.6
+     - 0.000
+     - +5.5 ps (FF)
+     - 0
+     - none at sign-off
+     - 65,339
+     - 9,269.8 at sign-off (``cell_area_um2``)
+     - r16-c0-signoff
