@@ -124,10 +124,13 @@ Global route: no overflow on any layer, setup +5.8 ps against its 5 ps margin an
 Route, ECO and final database
 -----------------------------
 
-Detailed routing took 1 h 56 min at 10 threads (15 h 46 min of CPU, 29.7 GB at its peak), against 46 min (5 h 44 min
-of CPU) for A0's route in run r14, with 16,684, 3,368, 2,370, 77, 11 and 11 markers after its first six passes and none
-at the end. Why C0 takes 2.7 times A0's CPU was not traced in this run; the gates stand 2 um from the macros' clock pins,
-beside the macros' pin edges, and are the first place to look.
+Detailed routing took 1 h 56 min at 10 threads (15 h 46 min of CPU, 29.7 GB at its peak), with 24,301, 3,836,
+2,661, 81, 11 and 11 markers after its first six passes and none at the end. A0's detailed route of run r15, on the
+same machine, in the same build folder and at the same 10 threads, took 2 h 07 min (15 h 53 min of CPU, 30.6 GB at its
+peak) with 24,593 markers after its first pass against C0's 24,301, so C0's route costs what A0's costs. An earlier
+edition of this record compared C0's total with the 46 min and 5 h 44 min of CPU of A0's second pass alone and called
+C0's route 2.7 times A0's; that comparison was wrong. Run r14's 38 min for A0's route came from the machine
+that ran r14.
 
 The ECO stage started from setup -13.3 ps on 38 endpoints and no hold miss on the routed, extracted base database. It
 moved 430 clock tree cells to SLVT, 10 slew drivers and 53 setup cells, split one slow leaf of 40 sinks, upsized the
@@ -290,6 +293,13 @@ two pins are gated open in every cycle of the count's workload, yet its power fe
 from 13.4 to 5.0 mW at 0.975 accesses per cycle. Sign-off computes power on its own activity run, whose accesses were
 not compared with the count's in this run.
 
+Traced after this run, from this run's ``activity/activity.tcl`` and ``activity/run.log``: the count's rates are per
+cycle of the workload's 4,096-cycle window, while sign-off's activity run covers the whole run from power-on, 11,902
+cycles of ``clk`` (9,926.7 ns). It gives the queue state's ``rclk`` and ``wclk`` 0.344 rising edges per cycle and the
+staging ring's ``clk`` 0.0178, which are the count's 4,100 and 212 edges over the whole run: C0's gates stay closed
+before and after the window, where A0's macro clocks run in every cycle. The clock-count report now has a second group
+table over the whole run, and ``scripts/power_groups.py`` prints its edges per cycle beside the power.
+
 Release bars
 ------------
 
@@ -302,5 +312,6 @@ What is open
 
 * C0's pins differ from A0's (above). C0 is to be rebuilt with ``flow/c0_pins.tcl``, routed, signed off with
   ``--record`` and ``--release``, and its views committed again; the abstract check must then pass.
-* C0's detailed route takes 2.7 times A0's CPU, not traced.
+* A detailed route of A0 or C0 takes about 2 h at 10 threads on this machine, so release 1.2, which routes both in
+  turn, takes about 6 h here.
 * Release 1.2 was not made.

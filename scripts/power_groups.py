@@ -51,13 +51,15 @@ def read_power(path):
     return totals
 
 
-def read_rates(path):
-    """the group table of the clock-count report: mean accesses per cycle of one macro over the workload's window"""
-    lines = pathlib.Path(path).read_text().splitlines()
-    if "rates per group, mean of one macro (edges: rising edges of all its clock pins)" not in lines:
-        sys.exit(f"power groups: {path} has no table of rates per group")
+WINDOW_TABLE = "rates per group, mean of one macro (edges: rising edges of all its clock pins)"
+RUN_TABLE = re.compile(r"rates per group over the whole run of (\d+) cycles, mean of one macro$")
+
+
+def read_table(lines, start, path):
+    """one group table of the clock-count report, from the line after its heading: group to (read, write, edges)
+    per macro, the mean over the report's groups that make one of this table's groups"""
     rates = {}
-    for line in lines[lines.index("rates per group, mean of one macro (edges: rising edges of all its clock pins)") + 1:]:
+    for line in lines[start:]:
         if not line.strip():
             if rates:
                 break
@@ -66,11 +68,25 @@ def read_rates(path):
             continue
         match = re.match(r"(\S.*?)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)$", line)
         if not match or match[1] not in RATE_GROUPS:
-            sys.exit(f"power groups: cannot read the rate line '{line}'")
-        group = RATE_GROUPS[match[1]]
-        rates.setdefault(group, []).append((float(match[3]), float(match[4])))
-    return {group: (sum(r for r, _ in pairs) / len(pairs), sum(w for _, w in pairs) / len(pairs))
-            for group, pairs in rates.items()}
+            sys.exit(f"power groups: cannot read the rate line '{line}' of {path}")
+        rates.setdefault(RATE_GROUPS[match[1]], []).append(tuple(float(match[i]) for i in (3, 4, 5)))
+    if not rates:
+        sys.exit(f"power groups: {path} has an empty rate table")
+    return {group: tuple(sum(row[i] for row in rows) / len(rows) for i in range(3)) for group, rows in rates.items()}
+
+
+def read_rates(path):
+    """the clock-count report's group tables: mean rates of one macro over the workload's window, and over the whole
+    run from power-on, which sign-off's power averages"""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if WINDOW_TABLE not in lines:
+        sys.exit(f"power groups: {path} has no table of rates per group over the window")
+    run_lines = [index for index, line in enumerate(lines) if RUN_TABLE.match(line)]
+    if len(run_lines) != 1:
+        sys.exit(f"power groups: {path} has no table of rates per group over the whole run")
+    cycles = int(RUN_TABLE.match(lines[run_lines[0]])[1])
+    return (read_table(lines, lines.index(WINDOW_TABLE) + 1, path), read_table(lines, run_lines[0] + 1, path),
+            cycles)
 
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -86,23 +102,26 @@ for entry in arguments.power:
         sys.exit(f"power groups: cannot read {entry}")
     columns.append((name, read_power(path)))
 
-rates = read_rates(arguments.rates) if arguments.rates else {}
+window_rates, run_rates, run_cycles = read_rates(arguments.rates) if arguments.rates else ({}, {}, 0)
 order = list(MACRO_GROUPS.values()) + ["clock tree and gates", "registers", "logic"]
+if arguments.rates:
+    print(f"Reads and writes are per cycle of the workload's window; clock edges are each macro's rising edges on all its "
+          f"clock pins per cycle of the whole run of {run_cycles} cycles, which sign-off's power averages.\n")
 print(".. list-table::\n   :header-rows: 1\n")
 print("   * - Group")
 for name, _ in columns:
     print(f"     - {name} (mW)")
-print("     - reads per cycle\n     - writes per cycle")
+print("     - reads per cycle\n     - writes per cycle\n     - clock edges per cycle, whole run")
 for group in order:
     print(f"   * - {group}")
     for _, totals in columns:
         print(f"     - {totals.get(group, 0.0):.1f}")
-    if group in rates:
-        reads, writes = rates[group]
-        print(f"     - {reads:.3f}\n     - {writes:.3f}")
+    if group in window_rates and group in run_rates:
+        reads, writes, _ = window_rates[group]
+        print(f"     - {reads:.3f}\n     - {writes:.3f}\n     - {run_rates[group][2]:.3f}")
     else:
-        print("     -\n     -")
+        print("     -\n     -\n     -")
 print("   * - total")
 for _, totals in columns:
     print(f"     - {sum(totals.values()):.1f}")
-print("     -\n     -")
+print("     -\n     -\n     -")

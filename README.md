@@ -79,10 +79,9 @@ Open, with its reason:
   abstract from it compared with A0's at 0 differences). C0 is to be rebuilt with it, from synthesis since its keys
   changed, then routed, signed off with `--record` and `--release`, its views committed again and the abstract check
   run; until then `views/c0` and C0's figures are those of the r16 database.
-- Release 1.2 (one `make -k -j4 release` of A0, B1 and C0 from a clean checkout) is not made. C0's detailed route took
-  1 h 56 min at 10 threads (2.7 times A0's CPU), not traced, and the release's length follows from it.
-- The power groups do not all follow the clock-count rates (the queue state, gated open every cycle in the count, fell
-  from 6.6 to 2.4 mW); sign-off's activity run was not compared with the count (run r16).
+- Release 1.2 (one `make -k -j4 release` of A0, B1 and C0 from a clean checkout) is not made. Each revision's detailed route
+  takes about 2 h at 10 threads on this machine (A0 2 h 07 min in run r15, C0 1 h 56 min in run r16), and the
+  release routes A0 and C0 in turn.
 - The functional hold class (A0 2,837, C0 2,456) is mostly input ports held by their minimum input delay of 0 from the
   registers' mean arrival with the tree's 12 ps margin, and paths into macro pins through logic (runs r15, r16).
 - `flow/c0_cts.tcl` and `flow/c0_scan_stitch.tcl` repeat A0's `flow/cts.tcl` and `flow/scan_stitch.tcl` with C0's
