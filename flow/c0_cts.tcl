@@ -567,6 +567,7 @@ foreach entry $gate_feeds {
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set gate_feed_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set fed_gates {}
+set own_fed_gates {}
 for {set round 0} {$round < 8} {incr round} {
   set means [report_groups]
   set moved 0
@@ -581,6 +582,23 @@ for {set round 0} {$round < 8} {incr round} {
       set clock_pin [[$block findInst $gate] findITerm CLK]
       dict lappend late [[$clock_pin getNet] getName] $clock_pin
       lappend fed_gates $gate
+    } elseif {$mean > $target + 12.0 && $clock_name eq "clk" && $gate ni $own_fed_gates} {
+      # With A0's pins (run r17), the shared feed buffer stood at the centre of 15 late gates and reached the
+      # control registers' gate 107.6 ps after its input at SS, and those registers stayed 28 ps late. A gate
+      # still late behind a shared feed gets a buffer of its own beside it, fed from the gate tap, and is then
+      # delayed from there.
+      set inst [$block findInst $gate]
+      set clock_pin [$inst findITerm CLK]
+      lassign [pin_location $clock_pin] x y
+      set name "${gate}_feed"
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set fed [add_buffer $gate_feed_master $name $gate_tap_net [expr {$x - 1.0}] $y]
+      $clock_pin disconnect
+      $clock_pin connect $fed
+      lappend own_fed_gates $gate
+      puts [format "clock tree: %s, %.1f ps after the ungated registers behind a shared feed, gets a feed of its own" \
+        $gate [expr {$mean - $target}]]
+      incr moved
     } elseif {$mean < $target - 12.0} {
       set inst [$block findInst $gate]
       set clock_pin [$inst findITerm CLK]
@@ -782,6 +800,7 @@ if {[dict size $reference] != 40} {
 # in run r16; a second and third round moved those too, and the nine gates of banks 1 to 3 on one feed then made
 # four read pins up to 4.5 ps later than A0's.
 set macro_rounds 1
+set moved_gates {}
 for {set round 0} {$round < $macro_rounds} {incr round} {
   sta::worst_slack_cmd min
   set moved 0
@@ -812,6 +831,7 @@ for {set round 0} {$round < $macro_rounds} {incr round} {
     $clock_pin disconnect
     $clock_pin connect $feed
     incr moved
+    lappend moved_gates [list $gate [$buffer getName] [$group_net getName]]
     puts "clock tree: [$gate getName] moves from [$buffer getName] to [$feed getName]"
     set left 0
     foreach iterm [$group_net getITerms] {
@@ -832,6 +852,104 @@ for {set round 0} {$round < $macro_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+# A moved gate loads the net above its buffer with its clock pin and its wire. In run r17's first build, with
+# A0's pins, five gates landed on one such net, whose slew rose to 37 ps: two of them were as late as before,
+# and the gates left behind on its buffers came up to 12 ps later than A0's. So a moved gate that is still late
+# goes back to its buffer, if that stands, and then each buffer with a late pin behind it, the latest first, is
+# hung on the net above its feed. Such a move stays only if the latest pin of all 40 comes earlier, or stays
+# and the sum of all pins' lateness falls: a buffer hung higher loads that net too (in the same build, one such
+# move made two other macros' pins 8 ps late).
+proc macro_lateness {} {
+  global gate_feeds reference
+  sta::worst_slack_cmd min
+  set worst -1e9
+  set total 0.0
+  set by_gate [dict create]
+  foreach entry $gate_feeds {
+    set gate [lindex $entry 0]
+    foreach load [macro_loads $gate] {
+      set key "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      set time [early_arrival $load]
+      if {$time eq ""} {
+        utl::error FLW 965 "no clock arrival at $key"
+      }
+      set late [expr {$time - [dict get $reference $key]}]
+      set worst [expr {max($worst, $late)}]
+      if {$late > 0} {
+        set total [expr {$total + $late}]
+      }
+      if {![dict exists $by_gate $gate] || [dict get $by_gate $gate] < $late} {
+        dict set by_gate $gate $late
+      }
+    }
+  }
+  return [list $worst $total $by_gate]
+}
+
+lassign [macro_lateness] worst total by_gate
+set returned 0
+foreach move $moved_gates {
+  lassign $move gate buffer_name group_net_name
+  if {[dict get $by_gate $gate] <= 0 || [$block findInst $buffer_name] eq "NULL"} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $group_net_name]
+  incr returned
+  puts [format "clock tree: %s is still %.1f ps later than A0 and goes back to %s" [$gate getName] \
+    [dict get $by_gate $gate] $buffer_name]
+}
+if {$returned > 0} {
+  estimate_parasitics -placement
+  lassign [macro_lateness] worst total by_gate
+}
+puts [format "clock tree: %d moved gates went back; latest macro clock pin %+.1f ps against A0, %.1f ps late in all" \
+  $returned $worst $total]
+
+set buffer_lateness [dict create]
+dict for {gate late} $by_gate {
+  set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+  if {$late <= 0 || ![string match clock_macro_* [$buffer getName]]} {
+    continue
+  }
+  if {![dict exists $buffer_lateness [$buffer getName]] || [dict get $buffer_lateness [$buffer getName]] < $late} {
+    dict set buffer_lateness [$buffer getName] $late
+  }
+}
+set buffer_order [lsort -stride 2 -index 1 -real -decreasing $buffer_lateness]
+foreach {buffer_name late} $buffer_order {
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    puts "clock tree: $buffer_name has no buffer above its feed and stays"
+    continue
+  }
+  set higher [[[$driver getInst] findITerm A] getNet]
+  if {[$higher getName] in {clk hclk}} {
+    puts "clock tree: $buffer_name would hang on the clock port's net and stays"
+    continue
+  }
+  $input disconnect
+  $input connect $higher
+  estimate_parasitics -placement
+  lassign [macro_lateness] new_worst new_total new_by_gate
+  if {$new_worst < $worst - 0.05 || ($new_worst <= $worst + 0.05 && $new_total < $total - 0.05)} {
+    puts [format "clock tree: %s hangs on %s: latest pin %+.1f to %+.1f ps, lateness %.1f to %.1f ps" $buffer_name \
+      [$higher getName] $worst $new_worst $total $new_total]
+    set worst $new_worst
+    set total $new_total
+  } else {
+    puts [format "clock tree: %s on %s would give latest pin %+.1f ps (now %+.1f), lateness %.1f ps (now %.1f), and stays" \
+      $buffer_name [$higher getName] $new_worst $worst $new_total $total]
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+  }
+}
+
 sta::worst_slack_cmd min
 set later 0
 foreach entry $gate_feeds {
