@@ -1150,12 +1150,15 @@ built and stand afterwards beside their macro's clock pins. The gates whose near
 against the buffer's 2.4 fF, and the gates hung straight on the leaves' feeds slowed every leaf below them. Once the
 tree is balanced, each macro clock pin's arrival at FF is compared with A0's on A0's tree database
 (``flow/c0_macro_clock_a0.txt``, written by ``make c0-macro-reference``), and a gate with a pin later than A0's leaves
-its shared buffer and hangs straight on the net that fed it, a stage earlier. That is done once: the moved gates load
-that net and slow the gates left behind the buffer by up to 2 ps, and repeating it put more gates on one net and made
-other pins later. Only late gates move, since an earlier macro clock needs hold buffers on the macro's read data. The leaf
-loop never moves a leaf onto a clock gate's output. Late register gates that share a net get a ``BUFx12f`` of their own
-at their centre, fed from the gate tap, ahead of A0's balance loop, since the tree builder's repair of the gate tap's
-net can reach them through two buffers.
+its shared buffer and hangs straight on the net that fed it, a stage earlier. That is done once, since a moved gate
+loads that net with its clock pin and wire and slows everything below it. A moved gate that is still late then goes back
+to its buffer, and each buffer that still has a late pin behind it, the latest first, is hung on the net above its feed;
+such a move stays only where the latest of the 40 pins comes earlier, or stays where it was while the sum of the pins'
+lateness falls. Only late gates move, since an earlier macro clock needs hold buffers on the macro's read data. The
+leaf loop never moves a leaf onto a clock gate's output. Late register gates that share a net get a ``BUFx12f`` of
+their own at their centre, fed from the gate tap, ahead of A0's balance loop, since the tree builder's repair of the
+gate tap's net can reach them through two buffers; a gate still late behind that shared buffer then gets a ``BUFx12f``
+of its own beside it, fed from the gate tap, and the balance loop delays it from there.
 
 ``flow/c0_scan_stitch.tcl`` stitches the chains once no register moves to another leaf, before hold repair, spare flops
 included. The ``clk`` leaves are taken by the x of their registers and cut into eight chains of near equal length, and
