@@ -251,3 +251,14 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,339
      - 9,269.8 at sign-off (``cell_area_um2``)
      - r16-c0-signoff
+   * - r17 C0
+     - 00f19ea (C0 on A0's pins, rebuilt from synthesis)
+     - C0 tree with late macro gates back or a level higher, route, ECO, views, own checks, abstract check
+     - met (ECO stage, routed and extracted)
+     - 0.000
+     - met (ECO stage)
+     - 0
+     - none after the ECO stage
+     - 65,339
+     - 9,402.1 at the tree, every cell
+     - r17-c0-a0-pins

@@ -73,12 +73,13 @@ C0 is not a hand-off yet: its pins are not at A0's places.
 
 Open, with its reason:
 
-- C0's pins. `make abstract-check-c0` FAILS on run r16's database with 1,550 pin shapes that differ from A0's: A0's pin
-  script fixes only each port group's edge and span, and the pin placer ordered C0's pins by C0's netlist.
-  `flow/c0_pins.tcl` now places every signal pin at its shape in `views/a0/ganga_cce.lef` (on run r15's placement, the
-  abstract from it compared with A0's at 0 differences). C0 is to be rebuilt with it, from synthesis since its keys
-  changed, then routed, signed off with `--record` and `--release`, its views committed again and the abstract check
-  run; until then `views/c0` and C0's figures are those of the r16 database.
+- C0's pins are fixed: run r17 rebuilt C0 from synthesis with `flow/c0_pins.tcl`, routed it and ran its ECO stage,
+  and `make abstract-check` on its abstract against A0's gives 0 differences. `views/c0` now holds run r17's views.
+  The sign-off of run r17's database was running when this README was written, so the C0 column above is still run
+  r16's, whose database has the wrong pins.
+- In run r17, 5 of C0's 40 macro clock pins arrive at FF later than A0's on the extracted databases: bank 4's four
+  by 4.3 to 5.4 ps and the rate table's by 1.2 ps (`runs/r17-c0-a0-pins.rst`). A fix needs another rebuild of C0 from
+  the tree.
 - Release 1.2 (one `make -k -j4 release` of A0, B1 and C0 from a clean checkout) is not made. Each revision's detailed route
   takes about 2 h at 10 threads on this machine (A0 2 h 07 min in run r15, C0 1 h 56 min in run r16), and the
   release routes A0 and C0 in turn.
