@@ -276,8 +276,8 @@ The plan's C0 section was reviewed once, by reading, before any C0 work.
      - high
      - Every macro gate is an ``ICGx8DC`` LVT cell in ``cce_macro_clock_gate``, with its model in ``tb/cells``. The
        gates near one leaf share a ``BUFx12f`` hung on the register tree where A0's macro buffers were.
-     - The own clock check on C0's routed database (run r16: insertion 290.6 ps and skew 38.0 ps at SS, port
-       registers within 22.2 ps of the mean) and sign-off's clock slew at TT (``clocks``, run r16).
+     - The own clock check on C0's routed database (run r17: insertion 323.2 ps and skew 67.9 ps at SS, port
+       registers within 20.2 ps of the mean) and sign-off's clock slew at TT (``clocks``, 49.7 ps, run r17).
    * - C2
      - A gate shared by macros "always accessed together" loses writes: bank halves are written in D8 and D11, and a
        way's tag write falls where its read enable is 0.
@@ -291,9 +291,9 @@ The plan's C0 section was reviewed once, by reading, before any C0 work.
      - high
      - Chains stitched after the tree, leaf by leaf, before hold repair, with the 12 ps margin kept and a target of
        3,300.
-     - ``scripts/hold_classes.tcl`` on both tree databases: A0 4,768, C0 2,715 with 33 on scan shift, and hold at
-       the tree's end +12.0 ps (run r16). Sign-off's hold at FF and ``make scan-shift`` on C0's routed database (run
-       r16).
+     - ``scripts/hold_classes.tcl`` on both tree databases: A0 4,768, C0 2,907 with 39 on scan shift, and hold at
+       the tree's end +12.0 ps (run r17). Sign-off's hold at FF (+5.5 ps) and ``make scan-shift`` on C0's routed
+       database (run r17).
 
 Mutation survivors
 ------------------

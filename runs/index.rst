@@ -252,13 +252,14 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 9,269.8 at sign-off (``cell_area_um2``)
      - r16-c0-signoff
    * - r17 C0
-     - 00f19ea (C0 on A0's pins, rebuilt from synthesis)
-     - C0 tree with late macro gates back or a level higher, route, ECO, views, own checks, abstract check
-     - met (ECO stage, routed and extracted)
+     - 00f19ea (C0 on A0's pins, rebuilt from synthesis; sign-off at 9000890)
+     - C0 tree with late macro gates back or a level higher, route, ECO, views, own checks, abstract check, whole
+       sign-off
+     - +18.9
      - 0.000
-     - met (ECO stage)
+     - +5.5 ps (FF)
      - 0
-     - none after the ECO stage
+     - none at sign-off
      - 65,339
-     - 9,402.1 at the tree, every cell
+     - 9,286.9 at sign-off (``cell_area_um2``)
      - r17-c0-a0-pins

@@ -163,11 +163,156 @@ not met on this database for five pins; a fix needs a further rebuild of C0 from
 Sign-off
 --------
 
-``signoff run signoff/ganga_cce_c0.toml -D variant=eco -j 10 --record --out build/signoff-c0`` on this database was
-running when this edition of the record was written; its result and the ``--release`` run are not in it.
+``signoff run signoff/ganga_cce_c0.toml -D variant=eco -j 10 --record --out build/signoff-c0`` (sign-off 1.6d) at
+commit 9000890 ended SIGNOFF PASS with 29 checks passed (``frozen``, ``antenna``, ``levels``, ``faults`` and ``record``
+not applicable), in 25 minutes. ``rebuilt`` compared the views in ``views/c0``, written by ``make views-commit-c0``
+from this database, with the ones built, 4 of 4. ``--record`` rewrote C0's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (run r14)
+     - C0, r16
+     - C0, r17
+     - Limit
+   * - setup at SS, function
+     - +14.0 ps
+     - +10.6 ps
+     - +18.9 ps
+     - 0
+   * - hold at FF, function
+     - +5.9 ps
+     - +5.5 ps
+     - +5.5 ps
+     - 0
+   * - setup at SS, shift
+     - +573.1 ps
+     - +660.6 ps
+     - +634.9 ps
+     - 0
+   * - power at SS on the workload
+     - 156.4 mW
+     - 45.7 mW
+     - 45.8 mW (macros 22.0 mW)
+     - 100 mW
+   * - standard-cell area (sign-off ``cell_area_um2``)
+     - 9,428.7 um2
+     - 9,269.8 um2
+     - 9,286.9 um2
+     - 9,400 um2
+   * - synthesized cells
+     - 65,433
+     - 65,339
+     - 65,339
+     - 150,000
+   * - wire length
+     - 555,337 um
+     - 542,076 um
+     - 550,170 um
+     -
+   * - clock slew at TT
+     - 47.4 ps
+     - 47.0 ps
+     - 49.7 ps
+     - 60 ps
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 93.3%, 95.0% (28 of 30, 19 of 20)
+     - 26, 14
+   * - index loop, setup at SS (``flow/report_timing.tcl``)
+     - 197.3 ps
+     - 272.1 ps
+     - 190.8 ps
+     - 60 ps
+   * - worst macro gate enable, setup at SS
+     -
+     - +43.8 ps (bank 5 read gate)
+     - +32.8 ps (bank 4 read gate)
+     -
+
+The gate enable figure comes from a script run by hand on the extracted database (``find_timing_paths`` to each
+``ICGx8DC`` ``ENA`` pin), which is not committed; the bank read enables stay the latest, with 32.8 ps to spare.
+
+Power by group
+--------------
+
+Sign-off's power check of A0 (run r15's ``--only power`` run on release 1.1's database) and of C0 (this run), grouped
+by ``scripts/power_groups.py`` with the rates of ``make c0-clock-count``:
+
+Reads and writes are per cycle of the workload's window; clock edges are each macro's rising edges on all its clock pins per cycle of the whole run of 11871 cycles, which sign-off's power averages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - A0 (mW)
+     - C0 (mW)
+     - reads per cycle
+     - writes per cycle
+     - clock edges per cycle, whole run
+   * - limiter banks
+     - 105.4
+     - 13.1
+     - 0.248
+     - 0.122
+     - 0.212
+   * - flow table ways
+     - 13.4
+     - 5.0
+     - 0.975
+     - 0.005
+     - 0.349
+   * - rate table
+     - 3.4
+     - 1.3
+     - 0.974
+     - 0.000
+     - 0.366
+   * - queue state
+     - 6.6
+     - 2.4
+     - 1.000
+     - 1.000
+     - 0.691
+   * - staging ring
+     - 3.4
+     - 0.2
+     - 0.026
+     - 0.026
+     - 0.018
+   * - clock tree and gates
+     - 7.4
+     - 7.1
+     -
+     -
+     -
+   * - registers
+     - 12.2
+     - 12.1
+     -
+     -
+     -
+   * - logic
+     - 4.7
+     - 4.6
+     -
+     -
+     -
+   * - total
+     - 156.4
+     - 45.8
+     -
+     -
+     -
+
+In A0 every macro clock pin runs every cycle: 2 edges per cycle for a bank half or the queue state, 1 for the others.
+Each group's C0 power follows its edges over the whole run, which the window's rates do not show: the queue state,
+open in every cycle of the window, runs 0.691 edges per cycle over the run and falls from 6.6 to 2.4 mW.
 
 What is open
 ------------
 
 * Five macro clock pins later than A0's at FF on the extracted databases (above).
-* Sign-off of this database (running, above), C0's power record on it, and release 1.2.
+* Release 1.2 was not made (see the README).

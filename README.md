@@ -7,13 +7,13 @@ each active flow and returns a verdict for one descriptor per cycle: pass, or th
 eligible. It is one flat ASAP7 block, `ganga_cce`, at 1.2 GHz with 23 fakeram macros. A0 is the first tape-out
 database; B1 is its metal-only revision from spare cells, which adds the cut-limit clamp and the sample drop flag. C0 is
 the all-layer revision for the next tape-out: B1's function on A0's outline and pins, with every macro clock pin behind a
-clock gate of its own port's enable and the scan chains stitched after the clock tree. C0 is routed and ends SIGNOFF
-PASS (run r16), but its pins are not at A0's places, so it is not yet a hand-off; the fix is in the flow and its
-rebuild is open.
+clock gate of its own port's enable and the scan chains stitched after the clock tree. C0 is rebuilt on A0's pins, routed, and ends
+SIGNOFF PASS (run r17). Five of its 40 macro clocks come later than A0's, by up to 5.4 ps, and release 1.2 is not made
+(see *Signed off and open*).
 
 ![routed layout of A0 (run r07) with its clock trunk (blue) and tree (red)](runs/layout.png)
 
-![routed layout of C0 (run r16) with its clock trunk (blue) and tree (red)](runs/layout_c0.png)
+![routed layout of C0 (run r17) with its clock trunk (blue) and tree (red)](runs/layout_c0.png)
 
 ## Targets and results
 
@@ -22,36 +22,36 @@ into an empty build folder and one `make -k -j4 release`, with both whole sign-o
 figures in `runs/signoff.csv`), both `--release` runs and the own checks on the same databases. A0's figures equal
 release 1.0's (run r11) to the last digit.
 
-C0's column comes from run r16 (`runs/r16-c0-signoff.rst`): C0 built from run r15's placement at commit ba7ceb3,
-routed, through its ECO stage, with its whole sign-off run (sign-off 1.6d, `--record`, figures in `runs/signoff.csv`) and
-the own checks on the same database. That database's pins differ from A0's (see below).
+C0's column comes from run r17 (`runs/r17-c0-a0-pins.rst`): C0 rebuilt from synthesis on A0's pins at commit
+00f19ea, routed, through its ECO stage, with its whole sign-off run at commit 9000890 (sign-off 1.6d, `--record`,
+figures in `runs/signoff.csv`) and the own checks on the same database.
 
-| Target | Limit | A0 | B1 | C0 (r16) | From |
+| Target | Limit | A0 | B1 | C0 (r17) | From |
 |---|---|---|---|---|---|
-| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | +14.0 ps at SS | setup +10.6 ps at SS | sign-off `slack` |
-| Scan shift clock | 100 MHz | setup +573.1 ps at SS | met (48 of 48) | setup +660.6 ps at SS | sign-off `slack` |
+| Core clock | 1.2 GHz (0.833 ns) | setup +14.0 ps at SS | +14.0 ps at SS | setup +18.9 ps at SS | sign-off `slack` |
+| Scan shift clock | 100 MHz | setup +573.1 ps at SS | met (48 of 48) | setup +634.9 ps at SS | sign-off `slack` |
 | Hold | no negative slack | +5.9 ps at FF | +5.9 ps at FF | +5.5 ps at FF | sign-off `slack` |
-| Index loop | at least 60 ps of setup slack at SS | 197.3 ps (`make timing-final`) | 199.2 ps (the change script) | 272.1 ps (`flow/report_timing.tcl`) | |
+| Index loop | at least 60 ps of setup slack at SS | 197.3 ps (`make timing-final`) | 199.2 ps (the change script) | 190.8 ps (`flow/report_timing.tcl`) | |
 | Descriptor throughput | `desc + allowed_stall` at least 1,000 per kcycle | 975.34 + 24.66 | 975.34 + 24.66 | 975.34 + 24.66 (B1's bench) | sign-off `goals` |
 | Queue events | 1,000 per kcycle | 1,000 | 1,000 | 1,000 (B1's bench) | sign-off `goals` |
 | Verdict latency | at most 13 cycles | 12 | 12 | 12 (B1's bench) | sign-off `goals` |
 | Coverage | 90% of lines and branches | 99.5%, 98.8% | 99.5%, 98.9% | 99.5%, 98.9% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Cells | about 50,000 (at most 150,000 synthesized) | 65,433 synthesized, and 23 macros | A0's, 21 spares connected | 65,339 synthesized, 32 macro clock gates | sign-off `size` |
-| Outline | 3:2, die at most 32,125 um2 | 219.51 x 146.34 um (32,123 um2) | A0's | A0's outline; pins differ from A0's (`make abstract-check-c0` FAILS, 1,550 pin shapes) | sign-off `placement`, `frozen` |
-| Starting utilization | 52% | 54.21% final with taps | A0's cells | 52.59% placed, 53.70% final with taps | `make check-utilization` |
-| SLVT share | at most 35% of cells | 10.75% final, 15.34% synthesized | A0's cells | 11.40% final, 15.84% synthesized | `make check-slvt` |
-| Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps, 51.1 ps | A0's tree | 290.6 ps, 38.0 ps | `make check-clock-tree` |
-| Port registers | within 30 ps of the mean arrival | worst +15.6 ps | passes | worst +22.2 ps | `make check-clock-tree`, sign-off `clocks` |
-| Clock slew | 60 ps at TT | 47.4 ps | passes | 47.0 ps | sign-off `clocks` |
+| Outline | 3:2, die at most 32,125 um2 | 219.51 x 146.34 um (32,123 um2) | A0's | A0's outline and pins (`make abstract-check-c0`: 0 differences, 805 pins) | sign-off `placement`, `frozen` |
+| Starting utilization | 52% | 54.21% final with taps | A0's cells | 52.18% placed, 53.36% final with taps | `make check-utilization` |
+| SLVT share | at most 35% of cells | 10.75% final, 15.34% synthesized | A0's cells | 11.35% final, 15.84% synthesized | `make check-slvt` |
+| Insertion delay, skew | 350 ps, 80 ps at SS | 301.0 ps, 51.1 ps | A0's tree | 323.2 ps, 67.9 ps | `make check-clock-tree` |
+| Port registers | within 30 ps of the mean arrival | worst +15.6 ps | passes | worst 20.2 ps | `make check-clock-tree`, sign-off `clocks` |
+| Clock slew | 60 ps at TT | 47.4 ps | passes | 49.7 ps | sign-off `clocks` |
 | Signal slew | 0.32 ns at SS | no pin over | no pin over | no pin over | sign-off `electrical` |
 | Spare cells | at least 1,000 over the core, 32 scan flops | 1,130 gates, 32 scan flops, 113 ties | 21 of them used | 1,130 gates, 32 scan flops, 113 ties | `make check-spares`, the change script |
 | Scan chains | 8 in `clk`, 1 in `hclk` | 8 of 1,236 flops, 1 of 84, shifted through | A0's chains | 1,237, 7 of 1,236, 1 of 84, leaf by leaf, no hop to a later leaf, shifted through | `make scan-shift` |
-| Static IR drop | 2% per rail | 1.43% VSS, 1.26% VDD (macros at their views' power); 1.31%, 1.27% at the budget's | 1.43% on the worse rail | 0.73% VDD, 0.48% VSS (macros at their views' power); 1.07%, 1.04% at the budget's | sign-off `ir`, `make check-ir` |
+| Static IR drop | 2% per rail | 1.43% VSS, 1.26% VDD (macros at their views' power); 1.31%, 1.27% at the budget's | 1.43% on the worse rail | 0.61% on the worse rail (macros at their views' power); 1.47% VDD, 1.06% VSS at the budget's | sign-off `ir`, `make check-ir` |
 | Routing, DRC, LVS | clean | clean | clean; no marker stands in the route check of the 99 nets B1 changed | clean | sign-off `routing`, `drc`, `lvs` |
 | Metal-only change | devices, contacts and M1 unchanged | | devices, contacts and M1 identical; the 90 M1 nets are exactly `frozen`'s exceptions | does not apply | `make xor`, sign-off `frozen` |
-| Hand-off views | committed views equal the built ones | abstract, Liberty SS/TT/FF | abstract, Liberty SS/TT/FF | abstract, Liberty SS/TT/FF (of the r16 database) | sign-off `rebuilt` |
-| Power | at most 100 mW for C0 | 156.4 mW at the workload (132.1 mW macros) | 156.4 mW (132.1 mW macros) | 45.7 mW (22.0 mW macros) | sign-off `power` |
+| Hand-off views | committed views equal the built ones | abstract, Liberty SS/TT/FF | abstract, Liberty SS/TT/FF | abstract, Liberty SS/TT/FF (of the r17 database) | sign-off `rebuilt` |
+| Power | at most 100 mW for C0 | 156.4 mW at the workload (132.1 mW macros) | 156.4 mW (132.1 mW macros) | 45.8 mW (22.0 mW macros) | sign-off `power` |
 
 ## Signed off and open
 
@@ -64,27 +64,24 @@ The RTL was frozen at commit a856a2a. The one RTL change since is B1's patch (`e
 `make b1-src`): the feedback cut limit and the sticky sample drop flag, which the customer's incast qualification asked
 for; A0's RTL is unchanged.
 
-C0 (run r16) passes B1's locked testbench unchanged with B1's figures, and its own clock-count test shows every macro
-clock edge matching an access of its own port. Its routed database ends SIGNOFF PASS with 29 checks (`--record`) and
-`--release` PASS with 30 (`record` compares 21 figures with `runs/signoff.csv`), every own check passes with its bad input, the committed views in
-`views/c0` equal the built ones, and every macro clock pin arrives at FF before A0's on the extracted databases. Power
-is 45.7 mW at SS on the workload against A0's 156.4 mW, and 2,715 hold buffers came from the tree against A0's 4,768.
-C0 is not a hand-off yet: its pins are not at A0's places.
+C0 (run r17) passes B1's locked testbench unchanged with B1's figures, and its own clock-count test shows every macro
+clock edge matching an access of its own port. Its routed database ends SIGNOFF PASS with 29 checks (`--record`), every
+own check passes with its bad input, the committed views in `views/c0` equal the built ones, and its abstract equals
+A0's. Power is 45.8 mW at SS on the workload against A0's 156.4 mW; the tree put in 2,907 hold buffers against A0's
+4,768, and the standard-cell area at sign-off is 9,286.9 um2 against the limit of 9,400.
 
 Open, with its reason:
 
-- C0's pins are fixed: run r17 rebuilt C0 from synthesis with `flow/c0_pins.tcl`, routed it and ran its ECO stage,
-  and `make abstract-check` on its abstract against A0's gives 0 differences. `views/c0` now holds run r17's views.
-  The sign-off of run r17's database was running when this README was written, so the C0 column above is still run
-  r16's, whose database has the wrong pins.
 - In run r17, 5 of C0's 40 macro clock pins arrive at FF later than A0's on the extracted databases: bank 4's four
   by 4.3 to 5.4 ps and the rate table's by 1.2 ps (`runs/r17-c0-a0-pins.rst`). A fix needs another rebuild of C0 from
   the tree.
-- Release 1.2 (one `make -k -j4 release` of A0, B1 and C0 from a clean checkout) is not made. Each revision's detailed route
-  takes about 2 h at 10 threads on this machine (A0 2 h 07 min in run r15, C0 1 h 56 min in run r16), and the
-  release routes A0 and C0 in turn.
-- The functional hold class (A0 2,837, C0 2,456) is mostly input ports held by their minimum input delay of 0 from the
-  registers' mean arrival with the tree's 12 ps margin, and paths into macro pins through logic (runs r15, r16).
+- Release 1.2 (one `make -k -j4 release` of A0, B1 and C0 from a clean checkout) is not made. On this machine each
+  revision's detailed route takes about 2 h at 10 threads (A0 2 h 07 min in run r15, C0 1 h 57 min in run r17), and
+  A0's stages through its ECO stage took 3 h 35 min in run r15. The release routes A0 and C0 in turn, one at a time,
+  and is estimated at about 7 h here, longer than a working session; run r14 made release 1.1 in 2 h 36 min on a
+  faster machine.
+- The functional hold class (A0 2,837, C0 2,611 in run r17) is mostly input ports held by their minimum input delay of 0 from the
+  registers' mean arrival with the tree's 12 ps margin, and paths into macro pins through logic (runs r15, r16, r17).
 - `flow/c0_cts.tcl` and `flow/c0_scan_stitch.tcl` repeat A0's `flow/cts.tcl` and `flow/scan_stitch.tcl` with C0's
   changes, since editing A0's scripts would change A0's stage keys.
 
@@ -105,13 +102,13 @@ The long status of each run is in `runs/` (`runs/index.rst` lists them), and the
 
 | Release | Commit | Run | A0 | B1 | C0 |
 |---|---|---|---|---|---|
-| 1.2 | not made | | | | run r16: SIGNOFF PASS on a database whose pins differ from A0's; rebuild open |
+| 1.2 | not made | | | | run r17: SIGNOFF PASS on A0's pins; five macro clocks later than A0's |
 | 1.1 | 14d4f3e | r14 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS | |
 | 1.0 | 81f258c | r11 | SIGNOFF PASS, `--release` PASS | built, not signed off (one routing marker) | |
 
 Each release's abstract and timing models at SS, TT and FF are committed in `views/a0` and `views/b1` (`views/BUILT`
 names the command and commit that wrote them), and sign-off's `rebuilt` check compares them with the views that the
-run builds. C0's, of run r16's database, are in `views/c0` (`views/c0/BUILT`). GDS, netlists, SPEF and SDC are built by `make views` and `make views VARIANT=b1` into `build/views/eco`
+run builds. C0's, of run r17's database, are in `views/c0` (`views/c0/BUILT`). GDS, netlists, SPEF and SDC are built by `make views` and `make views VARIANT=b1` into `build/views/eco`
 and `build/views/b1`, and are not committed.
 
 ## Tools
