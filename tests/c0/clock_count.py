@@ -34,6 +34,21 @@ class CheckError(Exception):
     pass
 
 
+def group_table(macros, prefix, cycles):
+    """the lines of one table of rates per group: each group's mean reads, writes and clock edges of one macro per
+    cycle, from the counts whose names start with prefix, over the given number of cycles"""
+    lines = [f"{'group':<19} {'macros':>6} {'read':>7} {'write':>7} {'edges':>7}"]
+    for name, _, _, _, _ in GROUPS:
+        members = [macro for macro in macros.values() if macro["group"] == name]
+        if not members:
+            continue
+        reads, writes, edges = (sum(numbers[prefix + field] for macro in members for numbers in macro["pins"].values())
+                                for field in ("reads", "writes", "edges"))
+        scale = cycles * len(members)
+        lines.append(f"{name:<19} {len(members):>6} {reads / scale:>7.4f} {writes / scale:>7.4f} {edges / scale:>7.4f}")
+    return lines
+
+
 def run(command, log, timeout):
     with open(log, "w") as handle:
         try:
@@ -221,34 +236,16 @@ def main():
         edges = sum(numbers["window_edges"] for numbers in macro["pins"].values())
         text.append(f"{path:<38} {macro['model']:<19} {reads / window:>7.4f} {writes / window:>7.4f} "
                     f"{edges / window:>7.4f}")
-    text += ["", "rates per group, mean of one macro (edges: rising edges of all its clock pins)", "",
-             f"{'group':<19} {'macros':>6} {'read':>7} {'write':>7} {'edges':>7}"]
-    for name, _, _, _, _ in GROUPS:
-        members = [macro for macro in macros.values() if macro["group"] == name]
-        if not members:
-            continue
-        reads = sum(numbers["window_reads"] for macro in members for numbers in macro["pins"].values())
-        writes = sum(numbers["window_writes"] for macro in members for numbers in macro["pins"].values())
-        edges = sum(numbers["window_edges"] for macro in members for numbers in macro["pins"].values())
-        scale = window * len(members)
-        text.append(f"{name:<19} {len(members):>6} {reads / scale:>7.4f} {writes / scale:>7.4f} {edges / scale:>7.4f}")
+    text += ["", "rates per group, mean of one macro (edges: rising edges of all its clock pins)", ""]
+    text += group_table(macros, "window_", window)
     # Sign-off's power averages each pin's activity over the whole run from power-on, whose cycles before and after the
     # window the gates leave closed, so this table gives the rates that its power follows.
     cycles = sorted({numbers["cycles"] for numbers in pins.values()})
     if len(cycles) != 1 or cycles[0] == 0:
         problems.append(f"[test=workload] the run's cycle count differs between pins or is empty: {cycles}")
     run_cycles = max(cycles, default=0) or 1
-    text += ["", f"rates per group over the whole run of {run_cycles} cycles, mean of one macro", "",
-             f"{'group':<19} {'macros':>6} {'read':>7} {'write':>7} {'edges':>7}"]
-    for name, _, _, _, _ in GROUPS:
-        members = [macro for macro in macros.values() if macro["group"] == name]
-        if not members:
-            continue
-        reads = sum(numbers["reads"] for macro in members for numbers in macro["pins"].values())
-        writes = sum(numbers["writes"] for macro in members for numbers in macro["pins"].values())
-        edges = sum(numbers["edges"] for macro in members for numbers in macro["pins"].values())
-        scale = run_cycles * len(members)
-        text.append(f"{name:<19} {len(members):>6} {reads / scale:>7.4f} {writes / scale:>7.4f} {edges / scale:>7.4f}")
+    text += ["", f"rates per group over the whole run of {run_cycles} cycles, mean of one macro", ""]
+    text += group_table(macros, "", run_cycles)
     text += ["", "every run, all clock pins together", "",
              f"{'run':<16} {'pins':>4} {'edges':>7} {'accesses':>8} {'lost':>5} {'extra':>5}"]
     for name, (pins_of_run, _) in runs.items():
