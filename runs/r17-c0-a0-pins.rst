@@ -166,7 +166,9 @@ Sign-off
 ``signoff run signoff/ganga_cce_c0.toml -D variant=eco -j 10 --record --out build/signoff-c0`` (sign-off 1.6d) at
 commit 9000890 ended SIGNOFF PASS with 29 checks passed (``frozen``, ``antenna``, ``levels``, ``faults`` and ``record``
 not applicable), in 25 minutes. ``rebuilt`` compared the views in ``views/c0``, written by ``make views-commit-c0``
-from this database, with the ones built, 4 of 4. ``--record`` rewrote C0's rows of ``runs/signoff.csv``.
+from this database, with the ones built, 4 of 4. ``--record`` rewrote C0's rows of ``runs/signoff.csv``. ``signoff run signoff/ganga_cce_c0.toml -D variant=eco -j 10
+--release --out build/signoff-release-c0`` on the same database, after that, ended SIGNOFF PASS with 30 checks passed;
+``record`` compared 21 figures with ``runs/signoff.csv``, 21 of 21.
 
 .. list-table::
    :header-rows: 1
@@ -315,4 +317,7 @@ What is open
 ------------
 
 * Five macro clock pins later than A0's at FF on the extracted databases (above).
+* ``flow/c0_cts.tcl`` builds its own feed the way it builds a delay buffer, in lines of the same shape, and repeats
+  A0's ``flow/cts.tcl`` there; changing it changes C0's tree key, so it was left.
+* The layout picture found 503 of 504 clock nets routed; sign-off's routing check found no open.
 * Release 1.2 was not made (see the README).

@@ -65,7 +65,8 @@ The RTL was frozen at commit a856a2a. The one RTL change since is B1's patch (`e
 for; A0's RTL is unchanged.
 
 C0 (run r17) passes B1's locked testbench unchanged with B1's figures, and its own clock-count test shows every macro
-clock edge matching an access of its own port. Its routed database ends SIGNOFF PASS with 29 checks (`--record`), every
+clock edge matching an access of its own port. Its routed database ends SIGNOFF PASS with 29 checks (`--record`) and `--release` PASS with 30 (`record` compares 21
+figures with `runs/signoff.csv`), every
 own check passes with its bad input, the committed views in `views/c0` equal the built ones, and its abstract equals
 A0's. Power is 45.8 mW at SS on the workload against A0's 156.4 mW; the tree put in 2,907 hold buffers against A0's
 4,768, and the standard-cell area at sign-off is 9,286.9 um2 against the limit of 9,400.
@@ -102,7 +103,7 @@ The long status of each run is in `runs/` (`runs/index.rst` lists them), and the
 
 | Release | Commit | Run | A0 | B1 | C0 |
 |---|---|---|---|---|---|
-| 1.2 | not made | | | | run r17: SIGNOFF PASS on A0's pins; five macro clocks later than A0's |
+| 1.2 | not made | | | | run r17: SIGNOFF PASS and `--release` PASS on A0's pins; five macro clocks later than A0's |
 | 1.1 | 14d4f3e | r14 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS | |
 | 1.0 | 81f258c | r11 | SIGNOFF PASS, `--release` PASS | built, not signed off (one routing marker) | |
 
