@@ -64,13 +64,19 @@ C0_FINAL_KEY := $(C0_ROUTE_KEY)
 C0_ECO_RESULTS = $(C0_FLOW)/results/asap7/ganga_cce/eco
 C0_ECO_KEY := $(C0_FINAL_KEY)-$(call hash,flow/eco.tcl flow/vt_swap.tcl flow/extract_copy.tcl $(SCRATCH_ROUTE) constraints/func.sdc)
 
-.PHONY: c0-tree c0-cts c0-route c0-final c0 hold-classes
+# C0's late port registers onto clock buffers of their own, on the ECO stage's routed database
+# (flow/c0_port_clock.tcl); C0 ships as this stage's flow variant
+C0_PORT_RESULTS = $(C0_FLOW)/results/asap7/ganga_cce/port
+C0_PORT_KEY := $(C0_ECO_KEY)-$(call hash,flow/c0_port_clock.tcl scripts/port_registers.tcl)
+
+.PHONY: c0-tree c0-cts c0-route c0-final c0-eco c0 hold-classes
 
 c0-tree: $(C0_STAMPS)/tree-$(C0_TREE_KEY)
 c0-cts: $(C0_STAMPS)/cts-$(C0_CTS_KEY)
 c0-route: $(C0_STAMPS)/route-$(C0_ROUTE_KEY)
 c0-final: $(C0_STAMPS)/final-$(C0_FINAL_KEY)
-c0: $(C0_STAMPS)/eco-$(C0_ECO_KEY)
+c0-eco: $(C0_STAMPS)/eco-$(C0_ECO_KEY)
+c0: $(C0_STAMPS)/port-$(C0_PORT_KEY)
 
 $(C0_STAMPS)/tree-$(C0_TREE_KEY): $(C0_STAMPS)/place-repair-$(C0_REPAIR_KEY) $(C0_FLOW)/flow.sdc
 	rm -f $(C0_STAMPS)/tree-*
@@ -106,6 +112,17 @@ $(C0_STAMPS)/eco-$(C0_ECO_KEY): $(C0_STAMPS)/final-$(C0_FINAL_KEY) $(C0_FLOW)/fl
 	  $(ECO_LOCK) $(OPENROAD) -threads $(C0_ROUTE_CORES) -no_init -no_splash -exit flow/eco.tcl | tee $(C0_FLOW)/eco.log
 	cp $(C0_RESULTS)/6_final.sdc $(C0_ECO_RESULTS)/6_1_fill.sdc
 	$(C0_ORFS) NUM_CORES=$(C0_ROUTE_CORES) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+$(C0_STAMPS)/port-$(C0_PORT_KEY): $(C0_STAMPS)/eco-$(C0_ECO_KEY) $(C0_FLOW)/flow.sdc
+	rm -f $(C0_STAMPS)/port-*
+	mkdir -p $(C0_PORT_RESULTS) $(C0_FLOW)/port build
+	ODB=$(C0_ECO_RESULTS)/6_final.odb SPEF=$(C0_ECO_RESULTS)/6_final.spef SDC=$(C0_FLOW)/flow.sdc \
+	  DRC_REPORT=$(C0_FLOW)/port/port_drc.rpt OUTPUT=$(C0_PORT_RESULTS)/6_1_fill.odb THREADS=$(C0_ROUTE_CORES) \
+	  FLOW_HOME=$(FLOW_HOME) $(ECO_LOCK) $(OPENROAD) -threads $(C0_ROUTE_CORES) -no_init -no_splash -exit \
+	  flow/c0_port_clock.tcl | tee $(C0_FLOW)/port.log
+	cp $(C0_RESULTS)/6_final.sdc $(C0_PORT_RESULTS)/6_1_fill.sdc
+	$(C0_ORFS) NUM_CORES=$(C0_ROUTE_CORES) FLOW_VARIANT=port do-6_report do-gds
 	touch $@
 
 # A0's macro clock arrivals on its tree database, early at FF and late at SS, which C0's tree must not come after

@@ -1,6 +1,6 @@
 # Revision C0's hand-off: its views, its own checks, its whole sign-off run and its release bars, as A0's and
-# B1's in the Makefile. C0 ships as the ECO stage's flow variant.
-C0_VARIANT = eco
+# B1's in the Makefile. C0 ships as the flow variant of its port clock stage, the last after the ECO.
+C0_VARIANT = port
 C0_FINAL = $(C0_FLOW)/results/asap7/ganga_cce/$(C0_VARIANT)
 C0_LAYOUT_LOGS = build/layout_checks_c0
 C0_SIM_WORK = build/sims_c0

@@ -1,4 +1,5 @@
 set root [file normalize [file dirname [info script]]/..]
+source $root/scripts/port_registers.tcl
 set insertion_limit 350.0
 set skew_limit 80.0
 set port_limit 30.0
@@ -148,52 +149,16 @@ proc measure {} {
   # registers on a path from or to a clk port, against the mean arrival of the clk registers
   if {[dict exists $summary clk]} {
     set mean [lindex [dict get $summary clk] 0]
-    set sources {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        lappend sources [get_full_name $source]
-      }
-    }
     set clk_registers {}
     foreach sink [dict get $arrivals clk] {
       dict set clk_registers [lindex $sink 0] [lindex $sink 1]
     }
-    set ports 0
+    lassign [port_registers clk] ports names
     set port_registers {}
-    set cap 10000
-    foreach port [concat [all_inputs] [all_outputs]] {
-      if {[get_full_name $port] in $sources} {
-        continue
+    foreach name $names {
+      if {[dict exists $clk_registers $name]} {
+        dict set port_registers $name [dict get $clk_registers $name]
       }
-      if {[get_property $port direction] eq "input"} {
-        set ends [find_timing_paths -from $port -path_delay max -group_path_count $cap -endpoint_path_count 1]
-        set side endpoint
-      } else {
-        set ends [find_timing_paths -to $port -path_delay max -group_path_count $cap -endpoint_path_count $cap]
-        set side startpoint
-      }
-      if {[llength $ends] >= $cap} {
-        error "[get_full_name $port] has $cap paths or more, too many to list its registers"
-      }
-      set counted 0
-      foreach end $ends {
-        set launch [get_property $end startpoint_clock]
-        set capture [get_property $end endpoint_clock]
-        if {$launch in {"" NULL} || $capture in {"" NULL}} {
-          continue
-        }
-        if {[get_name $launch] ne "clk" || [get_name $capture] ne "clk"} {
-          continue
-        }
-        set counted 1
-        if {[catch {get_full_name [get_cells -of_objects [get_property $end $side]]} name]} {
-          continue
-        }
-        if {[dict exists $clk_registers $name]} {
-          dict set port_registers $name [dict get $clk_registers $name]
-        }
-      }
-      incr ports $counted
     }
     set worst 0.0
     set worst_name ""
