@@ -276,9 +276,9 @@ The plan's C0 section was reviewed once, by reading, before any C0 work.
      - high
      - Every macro gate is an ``ICGx8DC`` LVT cell in ``cce_macro_clock_gate``, with its model in ``tb/cells``. The
        gates near one leaf share a ``BUFx12f`` hung on the register tree where A0's macro buffers were.
-     - The own clock check on C0's routed database (run r18: insertion 325.0 ps and skew 67.6 ps at SS; it fails on
-       15 port registers up to 38.7 ps from the mean, which is open) and sign-off's clock slew at TT (``clocks``, 47.6
-       ps, run r18).
+     - The own clock check on C0's routed database (run r19: insertion 335.6 ps and skew 78.2 ps at SS, port
+       registers within 27.3 ps of the mean after the port clock stage) and sign-off's clock slew at TT (``clocks``,
+       47.6 ps, run r19).
    * - C2
      - A gate shared by macros "always accessed together" loses writes: bank halves are written in D8 and D11, and a
        way's tag write falls where its read enable is 0.
@@ -293,8 +293,8 @@ The plan's C0 section was reviewed once, by reading, before any C0 work.
      - Chains stitched after the tree, leaf by leaf, before hold repair, with the 12 ps margin kept and a target of
        3,300.
      - ``scripts/hold_classes.tcl`` on both tree databases: A0 4,768, C0 2,850 with 63 on scan shift, and hold at
-       the tree's end +11.5 ps (run r18). Sign-off's hold at FF (+2.4 ps) and ``make scan-shift`` on C0's routed
-       database (run r18).
+       the tree's end +11.5 ps (run r18). Sign-off's hold at FF (+3.7 ps) and ``make scan-shift`` on C0's routed
+       database (run r19), where the port clock stage added 66 hold cells for the 17 registers it moved.
 
 Mutation survivors
 ------------------

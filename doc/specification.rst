@@ -1153,8 +1153,8 @@ gate delay before the macro's, and the flow and sign-off time that edge as the g
 are the latest, since they carry the D4 arbitration between descriptor, feedback and background scan. On the tree's
 database of run r15 the worst of them had 44.7 ps of setup slack at SS on placement parasitics, on run r16's routed
 and extracted database 43.8 ps (bank 5's read gate), and on run r17's 32.8 ps (bank 4's read gate), so no enable was
-moved a stage earlier. Run r18's database was not measured for it; its sign-off setup slack at SS is +9.9 ps over all
-paths, these included. Should a later build take
+moved a stage earlier. Neither run r18's database nor run r19's was measured for it; their sign-off setup slack at SS is +9.9 ps over
+all paths, these included. Should a later build take
 that margin, the bank read enable is the one to compute in D3 from the lookup's registers.
 
 Clock tree and scan chains
@@ -1182,6 +1182,16 @@ the ``hclk`` flops make the ninth chain. Inside a chain the leaves follow in ord
 shift path goes to a later leaf, and the flops of a leaf follow their nearest neighbour. The script stops with an error
 if a hop goes to a later leaf.
 
+The tree script's loop for port registers finds them by the timer's names, without the database's escapes, so it moves
+only those whose names hold no bracket. C0's late port registers move after the ECO stage instead, on the routed
+database, in ``flow/c0_port_clock.tcl``: the port registers more than 20 ps after the mean clock arrival at SS are
+clustered by their leaf's feed net, and each cluster gets a buffer of its own (``BUFx16f``, or ``BUFx4f`` for four
+registers or fewer) on its leaf's feed or on the net above that, whichever is estimated nearer the mean, if that
+estimate is nearer than the cluster is now. The stage routes the changed nets, extracts, repairs by flavour, and then
+repairs the hold that the earlier clock costs the moved registers' data paths and scan hops in a second routed and
+extracted round. A feed net that gains a buffer is routed again as a whole, so the other arrivals on it move too. The
+moved registers' scan hops to their old leaves' flops go to a later clock, and their hold comes from the repair.
+
 Budgets
 ~~~~~~~
 
@@ -1194,7 +1204,7 @@ GHz. On the workload each limiter bank half reads in 0.248 of the cycles and wri
 rate table are accessed in 0.97 to 0.98, the queue state reads and writes every cycle, and the staging ring is accessed
 in 0.05 (``make c0-clock-count``). The 40 clock pins then run 12.9 pin-cycles per cycle against A0's 40, which puts the
 macros' clock power near 42 mW against A0's 129 mW, and the block near 70 mW. This is an estimate from the views'
-charge per edge. The budget is judged by sign-off's power check on C0's routed database, which gave 45.7 mW in run r16, 45.8 mW in run r17 on A0's pins, and 46.0 mW in run r18 with the repaired RTL.
+charge per edge. The budget is judged by sign-off's power check on C0's routed database, which gave 45.7 mW in run r16, 45.8 mW in run r17 on A0's pins, and 46.0 mW in runs r18 and r19 with the repaired RTL.
 
 C0 keeps A0's pins: ``flow/c0_pins.tcl`` places every signal pin at its shape in A0's committed abstract before the pin
 placer runs, and ``make abstract-check-c0`` compares C0's abstract with A0's in size, pins and layers.

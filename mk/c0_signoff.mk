@@ -37,3 +37,9 @@ c0-power: signoff-a0 signoff-c0 c0-clock-count
 # the README's picture of C0's final layout with its clock
 c0-layout-picture: c0
 	$(PYTHON_EXE) flow/picture.py --clock $(C0_FINAL)/6_final.def runs/layout_c0.png
+
+# scan hops whose capturing flop is clocked later at FF than its launching one, on C0's final database
+.PHONY: c0-scan-hops
+c0-scan-hops: c0
+	ODB=$(C0_FINAL)/6_final.odb SPEF=$(C0_FINAL)/6_final.spef SDC=$(C0_FLOW)/flow.sdc LIST=25 \
+	  $(OPENROAD) -threads 2 -no_init -no_splash -exit scripts/scan_hops.tcl | grep "^scan hops"

@@ -276,3 +276,14 @@ modes and all corners, and DRC is the router's markers. Area is the synthesized 
      - 65,441 (C0)
      - 9,316.9 at sign-off (``cell_area_um2``, C0)
      - r18-c0-repair
+   * - r19 C0
+     - 49bc704 (C0's port clock stage on run r18's ECO database)
+     - port clock stage, views, own checks, whole sign-off and ``--release`` of C0
+     - +9.9
+     - 0.000
+     - +3.7 ps (FF)
+     - 0
+     - none at sign-off
+     - 65,441
+     - 9,322.2 at sign-off (``cell_area_um2``)
+     - r19-c0-port-clock

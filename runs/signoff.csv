@@ -42,17 +42,17 @@ ganga_cce_c0,bench_cycles,4096
 ganga_cce_c0,bench_desc_per_kcycle,975.342
 ganga_cce_c0,bench_event_per_kcycle,1000
 ganga_cce_c0,bench_verdict_latency,12
-ganga_cce_c0,cell_area_um2,9316.87
+ganga_cce_c0,cell_area_um2,9322.23
 ganga_cce_c0,core_area_um2,31337.5
 ganga_cce_c0,descriptor_throughput_per_kcycle,1000
 ganga_cce_c0,die_area_um2,32123.1
 ganga_cce_c0,excepted_endpoints,356
 ganga_cce_c0,exceptions,16
-ganga_cce_c0,hold_slack_ns,0.002418
+ganga_cce_c0,hold_slack_ns,0.003697
 ganga_cce_c0,max_delays_ns,0.833
 ganga_cce_c0,period_ns,0.833
-ganga_cce_c0,power_mw,45.9666
-ganga_cce_c0,setup_slack_ns,0.009943
+ganga_cce_c0,power_mw,45.9945
+ganga_cce_c0,setup_slack_ns,0.009942
 ganga_cce_c0,synth_cells,65441
 ganga_cce_c0,timed_endpoints,44392
-ganga_cce_c0,wire_length_um,550904
+ganga_cce_c0,wire_length_um,551149
